@@ -1,0 +1,50 @@
+# toe_top, shift mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+set period [expr {[info exists ::env(PERIOD_PS)] ? $::env(PERIOD_PS) : 10000}]
+
+# core_clk
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks core_clk]
+}
+
+# Shift mode: the chains are enabled.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode takes the reset from the pin during shift.
+set_case_analysis 1 [get_ports scan_mode]
+
+# OCV derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAMs have only a typical view, so they take 10% each way.
+foreach name {fakeregfile_128x64 fakeram7_64x28} {
+  set cells [get_lib_cells -quiet */$name]
+  if {[llength $cells]} {
+    set_timing_derate -early 0.90 -cell_delay $cells
+    set_timing_derate -late 1.10 -cell_delay $cells
+  }
+}
+
+# Port environment
+set_load 2 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [remove_from_collection [all_inputs] [get_ports core_clk]]
+
+# Ingress and egress
+set outside [at_mean_arrival core_clk]
+set ingress [get_ports {ig* eg*_crd_valid eg*_crd_class*}]
+set egress [get_ports {eg*_valid eg*_data* eg*_crd_ready ig*_ready}]
+set_input_delay {*}$outside -max [expr {0.45 * $period}] $ingress
+set_input_delay {*}$outside -min 0 $ingress
+set_output_delay {*}$outside -max [expr {0.50 * $period}] $egress
+set_output_delay {*}$outside -min 0 $egress
+
+# Reset and scan
+set_input_delay {*}$outside -max [expr {0.45 * $period}] [get_ports {core_rst_n scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {core_rst_n scan_in[*]}]
+set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,20 @@
+{
+  "top": "toe_slice",
+  "files": ["rtl/lib/toe_clock_gate.sv", "rtl/lib/toe_sram_128x64.sv", "rtl/lib/toe_sram_64x28.sv", "rtl/slice/toe_slice.sv"],
+  "inc": [],
+  "clocks": [{"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176}],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "bench": {"top": "toe_tb",
+            "files": ["rtl/lib/toe_reset_sync.sv", "rtl/top/toe_ingress.sv", "rtl/top/toe_top.sv",
+                      "tb/toe_reference.sv", "tb/toe_tb.sv"],
+            "instance": "dut.u_slice0", "inc": [], "data": [], "seconds": 40,
+            "plusargs": ["+test=workload", "+test=random", "+test=rules", "+test=fences", "+test=config",
+                         "+test=credits", "+test=chain", "+test=latency", "+test=reset", "+test=idle"]},
+  "spec": "doc/interface.rst",
+  "model": "tb/toe_reference.sv",
+  "macros": ["fakeregfile_128x64", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/toe_slice_func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
