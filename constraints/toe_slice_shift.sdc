@@ -32,7 +32,7 @@ foreach name {fakeregfile_128x64 fakeram7_64x28} {
 
 # Port environment
 set_load 2 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [remove_from_collection [all_inputs] [get_ports core_clk]]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports -filter "direction == input && name != core_clk" *]
 
 # Port budgets
 # Every slice port is registered on both sides. The top side gets 700 ps of the
@@ -41,8 +41,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [remove_from_collection [all
 # -20 ps, so the slice itself pads the cross-tap OCV (about 20 ps at FF), and the
 # 8 ps uncertainty comes from the clock above.
 set outside [at_mean_arrival core_clk]
-set data_inputs [remove_from_collection [all_inputs] [get_ports {core_clk scan_en scan_mode scan_in[*]}]]
-set data_outputs [remove_from_collection [all_outputs] [get_ports {scan_out[*]}]]
+set data_inputs [get_ports -filter "direction == input && name != core_clk && name !~ scan_*" *]
+set data_outputs [get_ports -filter "direction == output && name !~ scan_out*" *]
 set_input_delay {*}$outside -max 700 $data_inputs
 set_input_delay {*}$outside -min -20 $data_inputs
 set_output_delay {*}$outside -max 700 $data_outputs

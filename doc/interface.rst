@@ -121,7 +121,7 @@ bits     field      answer
 55:54    class      2 (completion)
 53:51    flags      zero
 50:48    status     0 answer, 1 unknown opcode, 2 swap refused (a stream busy),
-                    3 bad swap (streams equal or bits 7:2 differ)
+                    3 bad swap (streams equal, bits 7:2 differ, or stream 255)
 47:32    data_hi    answer bits 31:16
 31:16    sequence   egress sequence of stream 255
 15:0     data_lo    answer bits 15:0
@@ -136,10 +136,16 @@ egress    ``{egress_sequence[15:0], 6'b0, class[1:0], consumed[7:0]}`` of stream
 error     zero
 ========  ==========================================================================
 
-A stream is idle when its ingress sequence (descriptors steered) equals its egress sequence (descriptors
-sent). A swap stops the lane of the two streams ahead of its context read, waits until that lane's
-context read and write stages hold no descriptor, and checks both streams idle. It then exchanges the two
-rule rows between the owning slices, writes the slice field of each context row, and releases the lane.
+A stream is idle when no descriptor of it is in the context read stage of its lane and its ingress
+sequence (descriptors steered) equals its egress sequence (descriptors sent). A swap stops the lane of the
+two streams ahead of its context read. One cycle later it looks at the lane's context read stage, which may
+still hold a descriptor, and reads both context rows and both egress rows. If either stream is busy the swap
+is refused with status 2. Otherwise it exchanges the two rule rows between the owning slices, writes the
+slice field of each context row, and releases the lane. The swap does not wait for the context read stage
+to empty, because a fence there may wait for a lane 1 descriptor that is queued behind the swap packet
+itself. A descriptor of another stream in that stage steers normally while the swap runs, since its context
+row is not touched. Stream 255 can't be swapped (status 3), because configuration packets never reach a
+slice.
 Each stream keeps its own ingress and egress sequence numbers. A rule write reaches descriptors that
 enter a slice window after it, so a descriptor of that stream accepted before the packet may see either
 rule. A context or egress read of a stream with traffic returns the row as it stood in one cycle while

@@ -16,3 +16,10 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["rtl/macro/fakeram7_64x28.sv"]
+
+# Scan chains are stitched by the flow after placement; the RTL declares the ports and ties the outputs low.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after global placement"

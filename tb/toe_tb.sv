@@ -3,11 +3,11 @@
 module toe_tb;
     import toe_reference::*;
 
-    real period_ns = 1.176;
-    string test = "workload";
-    int seed = 1;
-    logic core_clk = 1'b0;
-    logic core_rst_n = 1'b0;
+    real period_ns;
+    string test;
+    int seed;
+    logic core_clk;
+    logic core_rst_n;
 
     logic ig0_valid, ig1_valid, ig0_ready, ig1_ready;
     logic [63:0] ig0_data, ig1_data;
@@ -27,163 +27,285 @@ module toe_tb;
     );
     assign scan_in = '0;
 
-    // Clock
-    initial begin
-        void'($value$plusargs("test=%s", test));
-        void'($value$plusargs("seed=%d", seed));
-        void'($value$plusargs("period_ns=%f", period_ns));
-        void'($urandom(seed));
-        forever #(period_ns / 2.0) core_clk = ~core_clk;
-    end
-
     // Scoreboard state
     typedef struct {
         logic [63:0] desc;
         longint order;
         longint cycle;
-        logic [27:0] rule;
+        int version;
     } entry_t;
 
+    // A swap of two idle streams has no answer. One that meets traffic of its streams may be done or
+    // refused, so the next answer tells which.
+    typedef enum int {ANSWER, SILENT_SWAP, OPTIONAL_SWAP, REFUSED_SWAP} config_kind_t;
+
+    typedef struct {
+        config_kind_t kind;
+        logic [63:0] packet;
+        logic [2:0] status;
+        logic [31:0] data;
+        int low;
+        longint cycle;
+    } config_t;
+
+    typedef struct {
+        logic [63:0] data;
+        int refusal;
+    } item_t;
+
     entry_t pending[256][$];
-    logic [27:0] rules[256];
-    int unsigned egress_sequence[256];
-    int unsigned ingress_count[256];
+    logic [27:0] rule_history[256][$];
+    logic [1:0] slice_of[256];
+    logic [1:0] departed_class[256][$];
+    int egress_sequence[256];
+    int ingress_count[256];
+    config_t config_queue[$];
     longint order_count;
     longint cycle_count;
+    longint last_activity;
     int errors;
-    int credits[2][4];
-    int buffers[2][4];
-    int buffer_limit = 16;
-    int return_delay = 2;
-    logic credits_during_reset;
     longint accepted_total, sent_total;
     longint window_start, window_end;
     longint window_accepted, window_sent;
-    int latency_max;
-    logic [63:0] answers[$];
-    logic answer_check_data[$];
+    int latency_max, latency_count;
+    logic [7:0] watch_stream;
+    longint watch_cycles[$];
     logic [15:0] handle_count;
+
+    // Reset and ready tracking
+    int reset_low_edges;
+    int since_release;
+    logic engine_ready;
+    logic rise_reported;
+    longint rise_cycle[4];
+    longint first_accept[2];
+
+    // Fabric
+    int credits[2][4];
+    int free_buffers[2][4];
+    logic withhold[2][4];
+    int buffer_limit;
+    logic [1:0] return_class[2];
+    logic credit_delay_valid[2];
+    logic [1:0] credit_delay_class[2];
+
+    // Ingress
+    item_t send_queue[2][$];
+    logic lane_hold[2];
 
     function automatic void fail(string message);
         errors++;
-        $display("BENCH FAIL %0t: %s", $time, message);
+        $display("BENCH FAIL %0t cycle %0d: %s", $time, cycle_count, message);
+    endfunction
+
+    function automatic logic [27:0] current_rule(logic [7:0] s);
+        return rule_history[s][rule_history[s].size() - 1];
     endfunction
 
     function automatic void model_reset();
         for (int s = 0; s < 256; s++) begin
             pending[s].delete();
-            rules[s] = '0;
+            rule_history[s].delete();
+            rule_history[s].push_back('0);
+            slice_of[s] = s[1:0];
+            departed_class[s].delete();
             egress_sequence[s] = 0;
             ingress_count[s] = 0;
         end
-        answers.delete();
-        answer_check_data.delete();
-        for (int l = 0; l < 2; l++)
-            for (int c = 0; c < 4; c++)
+        config_queue.delete();
+        for (int l = 0; l < 2; l++) begin
+            for (int c = 0; c < 4; c++) begin
                 credits[l][c] = 0;
+                free_buffers[l][c] = buffer_limit;
+            end
+            credit_delay_valid[l] = 1'b0;
+            credit_delay_class[l] = '0;
+            first_accept[l] = -1;
+        end
+        for (int k = 0; k < 4; k++)
+            rise_cycle[k] = -1;
+        engine_ready = 1'b0;
+        rise_reported = 1'b0;
     endfunction
 
-    // Configuration packet accepted: record its effect and its answer
-    function automatic void accept_config(logic [63:0] d);
+    // Configuration packet accepted: record what it must do
+    function automatic void accept_config(logic [63:0] d, int refusal);
         logic [3:0] opcode;
-        logic [7:0] a, b;
-        logic [63:0] answer;
-        logic check;
+        logic [7:0] a;
+        logic [7:0] b;
+        config_t c;
         opcode = d[47:44];
         a = d[39:32];
         b = d[7:0];
-        answer = '0;
-        answer[63:56] = 8'd255;
-        answer[55:54] = 2'd2;
-        check = 1'b1;
+        c.kind = ANSWER;
+        c.packet = d;
+        c.status = 3'd0;
+        c.data = '0;
+        c.low = 0;
+        c.cycle = cycle_count;
         case (opcode)
             4'd0: begin
-                rules[a] = d[27:0];
+                rule_history[a].push_back(d[27:0]);
                 return;
             end
-            4'd1: begin
-                answer[43:32] = rules[a][27:16];
-                answer[15:0] = rules[a][15:0];
-            end
+            4'd1:
+                c.data = rule_answer(current_rule(a));
             4'd2: begin
-                if (a == b || a[7:2] != b[7:2] || a == 8'd255 || b == 8'd255)
-                    answer[50:48] = 3'd3;
-                else if (pending[a].size() != 0 || pending[b].size() != 0) begin
-                    // Busy at acceptance may still drain before the idle check
-                    answer[50:48] = 3'd2;
-                    check = 1'b0;
+                if (a == b || a[7:2] != b[7:2])
+                    c.status = 3'd3;
+                else if (refusal != 0) begin
+                    c.kind = REFUSED_SWAP;
+                    c.status = 3'd2;
+                    if (pending[a].size() == 0 && pending[b].size() == 0)
+                        fail($sformatf("test setup: swap of %0d and %0d must be refused but both are idle", a, b));
                 end
-                else begin
-                    logic [27:0] t;
-                    t = rules[a];
-                    rules[a] = rules[b];
-                    rules[b] = t;
-                    return;
-                end
+                else if (pending[a].size() == 0 && pending[b].size() == 0)
+                    c.kind = SILENT_SWAP;
+                else
+                    c.kind = OPTIONAL_SWAP;
             end
-            4'd3: begin
-                answer[15:0] = 16'(ingress_count[a]);
-                check = (pending[a].size() == 0);
-            end
-            4'd4: begin
-                answer[47:32] = 16'(egress_sequence[a]);
-                check = 1'b0;
-            end
-            default: answer[50:48] = 3'd1;
+            4'd3, 4'd4:
+                c.low = egress_sequence[a];
+            default:
+                c.status = 3'd1;
         endcase
-        answers.push_back(answer);
-        answer_check_data.push_back(check);
+        config_queue.push_back(c);
     endfunction
 
-    function automatic void accept(int lane, logic [63:0] d);
+    function automatic void accept(int lane, item_t item);
+        logic [63:0] d;
         logic [7:0] s;
         entry_t e;
+        d = item.data;
         s = {lane[0], d[62:56]};
-        if (lane == 1 && s == 8'd255) begin
-            accept_config(d);
+        last_activity = cycle_count;
+        if (first_accept[lane] < 0)
+            first_accept[lane] = cycle_count;
+        if (s == 8'd255) begin
+            accept_config(d, item.refusal);
             return;
         end
         e.desc = d;
         e.desc[63] = lane[0];
         e.order = order_count++;
         e.cycle = cycle_count;
-        e.rule = rules[s];
+        e.version = rule_history[s].size() - 1;
         pending[s].push_back(e);
         ingress_count[s]++;
         accepted_total++;
         if (cycle_count >= window_start && cycle_count < window_end)
             window_accepted++;
+
+        // Traffic of a stream right after its swap may come before or after the idle check
+        foreach (config_queue[i])
+            if (config_queue[i].kind == SILENT_SWAP && cycle_count - config_queue[i].cycle < 32 &&
+                (config_queue[i].packet[39:32] == s || config_queue[i].packet[7:0] == s))
+                config_queue[i].kind = OPTIONAL_SWAP;
     endfunction
 
-    function automatic void leave(int lane, logic [63:0] d);
-        logic [7:0] s;
-        int index;
-        entry_t e;
-        s = d[63:56];
-        if (s[7] != lane[0])
-            fail($sformatf("stream %0d left on lane %0d", s, lane));
-        if (credits[lane][d[55:54]] <= 0)
-            fail($sformatf("lane %0d class %0d egress without a credit", lane, d[55:54]));
-        credits[lane][d[55:54]]--;
-        buffers[lane][d[55:54]]--;
-        if (d[31:16] != 16'(egress_sequence[s]))
-            fail($sformatf("stream %0d sequence %0d, expected %0d", s, d[31:16], egress_sequence[s]));
-        egress_sequence[s]++;
-        if (s == 8'd255) begin
-            logic [63:0] expected;
-            logic check;
-            if (answers.size() == 0) begin
-                fail($sformatf("unexpected answer %h", d));
-                return;
-            end
-            expected = answers.pop_front();
-            check = answer_check_data.pop_front();
-            if (d[55:48] != expected[55:48] && !(expected[50:48] == 3'd2 && !check && d[50:48] == 3'd0))
-                fail($sformatf("answer %h, expected status %h", d, expected[55:48]));
-            if (check && (d[47:32] != expected[47:32] || d[15:0] != expected[15:0]))
-                fail($sformatf("answer %h, expected %h", d, expected));
+    function automatic void apply_swap(logic [63:0] packet);
+        logic [1:0] t;
+        t = slice_of[packet[39:32]];
+        slice_of[packet[39:32]] = slice_of[packet[7:0]];
+        slice_of[packet[7:0]] = t;
+    endfunction
+
+    function automatic void check_answer(config_t c, logic [63:0] d);
+        logic [7:0] a;
+        logic [1:0] class_select;
+        int value;
+        int consumed;
+        a = c.packet[39:32];
+        if (d[55:48] != {2'd2, 3'b0, c.status}) begin
+            fail($sformatf("answer %h to packet %h, expected class 2 and status %0d", d, c.packet, c.status));
             return;
         end
+        if (c.status != 3'd0 || c.packet[47:44] == 4'd1) begin
+            if ({d[47:32], d[15:0]} != c.data)
+                fail($sformatf("answer %h to packet %h, expected data %h", d, c.packet, c.data));
+            return;
+        end
+        if (c.packet[47:44] == 4'd3) begin
+            value = int'(d[15:0]);
+            if ({d[47:32], d[15:0]} != context_answer(slice_of[a], d[15:0]))
+                fail($sformatf("context read of stream %0d gave slice field %h, expected slice %0d", a, d[47:32],
+                               slice_of[a]));
+            if (value < c.low || value > ingress_count[a])
+                fail($sformatf("context read of stream %0d gave sequence %0d, expected %0d to %0d", a, value, c.low,
+                               ingress_count[a]));
+            return;
+        end
+        value = int'(d[47:32]);
+        class_select = c.packet[9:8];
+        if (value < c.low || value > egress_sequence[a]) begin
+            fail($sformatf("egress read of stream %0d gave sequence %0d, expected %0d to %0d", a, value, c.low,
+                           egress_sequence[a]));
+            return;
+        end
+        consumed = 0;
+        for (int i = 0; i < value; i++)
+            if (departed_class[a][i] == class_select)
+                consumed++;
+        if (d[15:0] != 16'(egress_answer(16'd0, class_select, 8'(consumed))))
+            fail($sformatf("egress read of stream %0d class %0d gave %h, expected %0d consumed", a, class_select,
+                           d[15:0], consumed & 255));
+    endfunction
+
+    // Answers leave in packet order; a swap that raced with traffic may or may not answer
+    function automatic void take_answer(logic [63:0] d);
+        config_t c;
+        forever begin
+            if (config_queue.size() == 0) begin
+                fail($sformatf("answer %h without a packet", d));
+                return;
+            end
+            c = config_queue.pop_front();
+            if (c.kind == SILENT_SWAP)
+                apply_swap(c.packet);
+            else if (c.kind == OPTIONAL_SWAP) begin
+                if (d[50:48] == 3'd2) begin
+                    c.status = 3'd2;
+                    check_answer(c, d);
+                    return;
+                end
+                apply_swap(c.packet);
+            end
+            else begin
+                check_answer(c, d);
+                return;
+            end
+        end
+    endfunction
+
+    // Egress descriptor: check it against the pending state at the start of the cycle
+    function automatic int check_departure(int lane, logic [63:0] d);
+        logic [7:0] s;
+        logic [1:0] c;
+        int index;
+        logic allowed;
+        entry_t e;
+        s = d[63:56];
+        c = d[55:54];
+        last_activity = cycle_count;
+        if (!engine_ready)
+            fail($sformatf("lane %0d egress %h before the reset sweeps ended", lane, d));
+        if (s[7] != lane[0])
+            fail($sformatf("stream %0d left on lane %0d", s, lane));
+        if (credits[lane][c] <= 0)
+            fail($sformatf("lane %0d class %0d egress without a credit", lane, c));
+        credits[lane][c]--;
+        free_buffers[lane][c]++;
+        if (d[31:16] != 16'(egress_sequence[s]))
+            fail($sformatf("stream %0d egress sequence %0d, expected %0d", s, d[31:16], 16'(egress_sequence[s])));
+        egress_sequence[s]++;
+        departed_class[s].push_back(c);
+        if (s == watch_stream)
+            watch_cycles.push_back(cycle_count);
+        if (s == 8'd255) begin
+            take_answer(d);
+            return -1;
+        end
+
         index = -1;
         foreach (pending[s][i])
             if (carried(pending[s][i].desc) == carried(d)) begin
@@ -192,122 +314,254 @@ module toe_tb;
             end
         if (index < 0) begin
             fail($sformatf("lane %0d descriptor %h was never accepted or left twice", lane, d));
-            return;
+            return -1;
         end
         e = pending[s][index];
-        for (int i = 0; i < index; i++)
-            if (!may_pass(e.rule, d, pending[s][i].desc) && !may_pass(rules[s], d, pending[s][i].desc))
+
+        // Stream order, under any rule that was current from acceptance on
+        for (int i = 0; i < index; i++) begin
+            allowed = 1'b0;
+            for (int v = e.version; v < rule_history[s].size(); v++)
+                if (may_pass(rule_history[s][v], d, pending[s][i].desc))
+                    allowed = 1'b1;
+            if (!allowed)
                 fail($sformatf("stream %0d: %h left before older %h", s, d, pending[s][i].desc));
+        end
+
+        // A fence leaves in a later cycle than everything accepted before it
         if (is_fence(d))
             for (int t = 0; t < 255; t++)
                 foreach (pending[t][i])
                     if (pending[t][i].order < e.order)
-                        fail($sformatf("fence %h left before older %h", d, pending[t][i].desc));
+                        fail($sformatf("fence %h left no later than older %h", d, pending[t][i].desc));
+
+        latency_count++;
         if (int'(cycle_count - e.cycle) > latency_max)
             latency_max = int'(cycle_count - e.cycle);
-        pending[s].delete(index);
         sent_total++;
         if (cycle_count >= window_start && cycle_count < window_end)
             window_sent++;
+        return index;
     endfunction
 
-    // Monitor and fabric
-    logic [1:0] return_class[2];
-    always @(posedge core_clk) begin
-        cycle_count <= cycle_count + 1;
-        if (core_rst_n) begin
-            if (ig0_valid && ig0_ready)
-                accept(0, ig0_data);
-            if (ig1_valid && ig1_ready)
-                accept(1, ig1_data);
-            if (eg0_valid)
-                leave(0, eg0_data);
-            if (eg1_valid)
-                leave(1, eg1_data);
-            if (eg0_crd_valid && eg0_crd_ready)
-                credits[0][eg0_crd_class]++;
-            if (eg1_crd_valid && eg1_crd_ready)
-                credits[1][eg1_crd_class]++;
-        end
-    end
+    function automatic logic engine_empty();
+        for (int s = 0; s < 256; s++)
+            if (pending[s].size() != 0)
+                return 1'b0;
+        foreach (config_queue[i])
+            if (config_queue[i].kind == ANSWER || config_queue[i].kind == REFUSED_SWAP)
+                return 1'b0;
+        return 1'b1;
+    endfunction
 
-    // Credit returns, one a cycle per lane, from the free buffer count
-    int advertised[2][4];
-    task automatic fabric_reset();
+    // Monitor, on every rising edge
+    function automatic void sample_edge();
+        logic [3:0] readies;
+        logic [63:0] data[2];
+        logic valid[2];
+        logic credit_valid[2];
+        logic credit_ready[2];
+        logic [1:0] credit_class[2];
+        int index[2];
+        readies = {eg1_crd_ready, eg0_crd_ready, ig1_ready, ig0_ready};
+
+        // Reset: nothing may be offered or taken once the reset has reached the ports
+        if (!core_rst_n) begin
+            if (reset_low_edges == 0)
+                model_reset();
+            reset_low_edges++;
+            since_release = 0;
+            if (reset_low_edges >= 4 && (readies != 4'b0 || eg0_valid || eg1_valid))
+                fail($sformatf("ready %b or egress valid %b%b in reset", readies, eg1_valid, eg0_valid));
+            cycle_count++;
+            return;
+        end
+        reset_low_edges = 0;
+        if (since_release < 1000000)
+            since_release++;
+
+        // Sweeps: every ready rises in one cycle, at least 128 cycles after reset
+        if (!engine_ready) begin
+            for (int k = 0; k < 4; k++)
+                if (readies[k] && rise_cycle[k] < 0)
+                    rise_cycle[k] = cycle_count;
+            if (readies != 4'b0 && since_release <= 128)
+                fail($sformatf("ready %b only %0d cycles after reset", readies, since_release));
+            if (rise_cycle[0] >= 0 && rise_cycle[1] >= 0 && rise_cycle[2] >= 0 && rise_cycle[3] >= 0) begin
+                engine_ready = 1'b1;
+                if (rise_cycle[1] != rise_cycle[0] || rise_cycle[2] != rise_cycle[0] || rise_cycle[3] != rise_cycle[0])
+                    fail($sformatf("ready rose in cycles %0d %0d, crd_ready in %0d %0d", rise_cycle[0],
+                                   rise_cycle[1], rise_cycle[2], rise_cycle[3]));
+                last_activity = cycle_count;
+            end
+            else if (since_release > 400 && !rise_reported) begin
+                rise_reported = 1'b1;
+                fail($sformatf("ready %b still low 400 cycles after reset", readies));
+            end
+        end
+        else if (!eg0_crd_ready || !eg1_crd_ready)
+            fail("crd_ready fell outside reset");
+
+        // Egress on both lanes, checked before either is removed
+        valid = '{eg0_valid, eg1_valid};
+        data = '{eg0_data, eg1_data};
         for (int l = 0; l < 2; l++)
-            for (int c = 0; c < 4; c++) begin
-                buffers[l][c] = 0;
-                advertised[l][c] = 0;
-            end
-    endtask
+            index[l] = valid[l] ? check_departure(l, data[l]) : -1;
+        for (int l = 0; l < 2; l++)
+            if (index[l] >= 0)
+                pending[data[l][63:56]].delete(index[l]);
 
-    always @(negedge core_clk) begin
-        logic [1:0] c;
-        logic found;
-        eg0_crd_valid <= 1'b0;
-        eg1_crd_valid <= 1'b0;
-        if (credits_during_reset && !core_rst_n) begin
-            eg0_crd_valid <= 1'b1;
-            eg1_crd_valid <= 1'b1;
-            eg0_crd_class <= 2'($urandom);
-            eg1_crd_class <= 2'($urandom);
+        // Ingress, lane 0 first
+        if (ig0_valid && ig0_ready) begin
+            if (send_queue[0].size() == 0)
+                fail("lane 0 accepted with nothing offered");
+            else
+                accept(0, send_queue[0].pop_front());
         end
-        else if (core_rst_n) begin
-            for (int l = 0; l < 2; l++) begin
-                found = 1'b0;
-                for (int k = 0; k < 4 && !found; k++) begin
-                    c = 2'(return_class[l] + k);
-                    if ((l == 0 ? eg0_crd_ready : eg1_crd_ready) && credits[l][c] + buffers[l][c] < buffer_limit) begin
-                        found = 1'b1;
-                        buffers[l][c]++;
-                        if (l == 0) begin
-                            eg0_crd_valid <= 1'b1;
-                            eg0_crd_class <= c;
-                        end
-                        else begin
-                            eg1_crd_valid <= 1'b1;
-                            eg1_crd_class <= c;
-                        end
-                    end
-                end
-                return_class[l] = return_class[l] + 1;
-            end
+        if (ig1_valid && ig1_ready) begin
+            if (send_queue[1].size() == 0)
+                fail("lane 1 accepted with nothing offered");
+            else
+                accept(1, send_queue[1].pop_front());
         end
-    end
 
-    // Ingress drivers
-    logic [63:0] send_queue[2][$];
-    logic lane_hold[2];
-    // Drive a lane: offer the head, pop it on acceptance
-    task automatic drive_lane(int lane);
+        // Credits counted here are usable from the next edge but one
+        credit_valid = '{eg0_crd_valid, eg1_crd_valid};
+        credit_ready = '{eg0_crd_ready, eg1_crd_ready};
+        credit_class = '{eg0_crd_class, eg1_crd_class};
+        for (int l = 0; l < 2; l++) begin
+            if (credit_delay_valid[l])
+                credits[l][credit_delay_class[l]]++;
+            credit_delay_valid[l] = credit_valid[l] && credit_ready[l];
+            credit_delay_class[l] = credit_class[l];
+        end
+
+        // An idle engine is ready on both lanes
+        if (engine_ready && cycle_count - last_activity >= 32 && !(ig0_ready && ig1_ready) && engine_empty())
+            fail($sformatf("idle engine not ready, ig0_ready %b ig1_ready %b", ig0_ready, ig1_ready));
+
+        cycle_count++;
+    endfunction
+
+    always @(posedge core_clk)
+        sample_edge();
+
+    // Inputs change a quarter period after each rising edge
+    task automatic drive_inputs();
         forever begin
             @(posedge core_clk);
-            if (lane == 0) begin
-                if (ig0_valid && ig0_ready && core_rst_n)
-                    void'(send_queue[0].pop_front());
-            end
-            else begin
-                if (ig1_valid && ig1_ready && core_rst_n)
-                    void'(send_queue[1].pop_front());
-            end
             #(period_ns / 4.0);
-            if (lane == 0) begin
-                ig0_valid = send_queue[0].size() != 0 && !lane_hold[0];
-                ig0_data = send_queue[0].size() != 0 ? send_queue[0][0] : 64'h0;
-            end
-            else begin
-                ig1_valid = send_queue[1].size() != 0 && !lane_hold[1];
-                ig1_data = send_queue[1].size() != 0 ? send_queue[1][0] : 64'h0;
+            ig0_valid = send_queue[0].size() != 0 && !lane_hold[0];
+            ig0_data = send_queue[0].size() != 0 ? send_queue[0][0].data : {$urandom, $urandom};
+            ig1_valid = send_queue[1].size() != 0 && !lane_hold[1];
+            ig1_data = send_queue[1].size() != 0 ? send_queue[1][0].data : {$urandom, $urandom};
+
+            // The fabric returns one free buffer a cycle per lane and makes noise while returns are ignored
+            for (int l = 0; l < 2; l++) begin
+                logic ready;
+                logic valid;
+                logic [1:0] c;
+                logic [1:0] chosen;
+                ready = l == 0 ? eg0_crd_ready : eg1_crd_ready;
+                valid = 1'b0;
+                chosen = 2'($urandom);
+                if (ready && core_rst_n) begin
+                    for (int k = 0; k < 4; k++) begin
+                        c = 2'(return_class[l] + k);
+                        if (!valid && !withhold[l][c] && free_buffers[l][c] > 0) begin
+                            valid = 1'b1;
+                            chosen = c;
+                        end
+                    end
+                    if (valid) begin
+                        free_buffers[l][chosen]--;
+                        return_class[l] = chosen + 2'd1;
+                    end
+                end
+                else
+                    valid = 1'($urandom);
+                if (l == 0) begin
+                    eg0_crd_valid = valid;
+                    eg0_crd_class = chosen;
+                end
+                else begin
+                    eg1_crd_valid = valid;
+                    eg1_crd_class = chosen;
+                end
             end
         end
     endtask
 
-    function automatic logic [63:0] make_desc(logic [7:0] stream, logic [1:0] cls, logic ro, logic ido,
+    // Test steps run an eighth of a period after each rising edge
+    task automatic tick();
+        @(posedge core_clk);
+        #(period_ns / 8.0);
+    endtask
+
+    task automatic wait_cycles(int count);
+        repeat (count)
+            tick();
+    endtask
+
+    function automatic logic busy();
+        if (send_queue[0].size() != 0 || send_queue[1].size() != 0)
+            return 1'b1;
+        return !engine_empty();
+    endfunction
+
+    task automatic wait_drained(int limit, string what);
+        int n;
+        n = 0;
+        while (busy()) begin
+            if (n == limit) begin
+                fail($sformatf("%s did not drain in %0d cycles", what, limit));
+                return;
+            end
+            tick();
+            n++;
+        end
+    endtask
+
+    task automatic wait_engine_ready(int limit);
+        int n;
+        n = 0;
+        while (!engine_ready && n < limit) begin
+            tick();
+            n++;
+        end
+        if (!engine_ready)
+            fail("engine not ready after reset");
+    endtask
+
+    // Wait until the fabric has advertised every free buffer
+    task automatic wait_credits_settled();
+        logic settled;
+        for (int n = 0; n < 200; n++) begin
+            settled = 1'b1;
+            for (int l = 0; l < 2; l++)
+                for (int c = 0; c < 4; c++)
+                    if (free_buffers[l][c] > 0 && !withhold[l][c])
+                        settled = 1'b0;
+            if (settled)
+                break;
+            tick();
+        end
+        wait_cycles(3);
+    endtask
+
+    function automatic void set_buffer_limit(int limit);
+        for (int l = 0; l < 2; l++)
+            for (int c = 0; c < 4; c++)
+                free_buffers[l][c] += limit - buffer_limit;
+        buffer_limit = limit;
+    endfunction
+
+    function automatic logic [63:0] make_desc(logic [7:0] stream, logic [1:0] desc_class, logic ro, logic ido,
                                               logic fence, logic [15:0] requester);
         logic [63:0] d;
         d = '0;
         d[63:56] = stream;
-        d[55:54] = cls;
+        d[55:54] = desc_class;
         d[53] = ro;
         d[52] = ido;
         d[51] = fence;
@@ -318,284 +572,567 @@ module toe_tb;
         return d;
     endfunction
 
-    // Evenly spread traffic: each group of four visits every slice once
-    task automatic queue_spread(int lane, int count, int stream_bits);
+    // The top takes the lane from the port, so bit 63 on the pins is noise
+    function automatic void send_desc(logic [63:0] d);
+        int lane;
+        lane = int'(d[63]);
+        d[63] = 1'($urandom);
+        send_queue[lane].push_back(item_t'{d, 0});
+    endfunction
+
+    function automatic void send_config(logic [3:0] opcode, logic [7:0] a, logic [27:0] rule, logic [7:0] b,
+                                        logic [1:0] class_select);
+        send_queue[1].push_back(item_t'{config_packet(opcode, a, rule, b, class_select), 0});
+    endfunction
+
+    // Swap and a context read that tells whether it happened
+    function automatic void send_swap(logic [7:0] a, logic [7:0] b, logic must_refuse);
+        send_queue[1].push_back(item_t'{config_packet(4'd2, a, '0, b, 2'd0), int'(must_refuse)});
+        send_config(4'd3, a, '0, 8'd0, 2'd0);
+    endfunction
+
+    function automatic void fill_spread(int lane, int count, int stream_groups);
         int order[4];
         for (int g = 0; g < count / 4; g++) begin
             order = '{0, 1, 2, 3};
             order.shuffle();
             for (int k = 0; k < 4; k++) begin
                 logic [7:0] s;
-                s = {lane[0], 5'($urandom % stream_bits), 2'(order[k])};
+                s = {lane[0], 5'($urandom % stream_groups), 2'(order[k])};
                 if (s == 8'd255)
                     s = 8'd251;
-                send_queue[lane].push_back(make_desc(s, 2'($urandom), 1'b0, 1'b0, 1'b0, 16'($urandom)));
+                send_desc(make_desc(s, 2'($urandom), 1'b0, 1'b0, 1'b0, 16'($urandom)));
             end
         end
-    endtask
+    endfunction
 
-    task automatic queue_random(int lane, int count, int streams, logic use_flags);
+    function automatic void fill_random(int lane, int count, int streams, logic use_flags);
         for (int i = 0; i < count; i++) begin
             logic [7:0] s;
             s = {lane[0], 7'($urandom % streams)};
             if (s == 8'd255)
                 s = 8'd254;
-            send_queue[lane].push_back(make_desc(s, 2'($urandom), use_flags & 1'($urandom),
-                                                 use_flags & 1'($urandom), 1'b0, 16'($urandom % 3)));
+            send_desc(make_desc(s, 2'($urandom), use_flags & 1'($urandom), use_flags & 1'($urandom), 1'b0,
+                                16'($urandom % 3)));
         end
+    endfunction
+
+    // Leave the engine holding exactly keep credits of one lane and class, with returns stopped
+    task automatic drain_credits(int lane, int desc_class, int keep);
+        int count;
+        withhold[lane][desc_class] = 1'b1;
+        wait_cycles(4);
+        count = credits[lane][desc_class] - keep;
+        for (int i = 0; i < count; i++)
+            send_desc(make_desc({lane[0], 7'(96 + i % 16)}, 2'(desc_class), 1'b0, 1'b0, 1'b0, 16'd0));
+        wait_drained(400, "credit drain");
+        if (credits[lane][desc_class] != keep)
+            fail($sformatf("test setup: lane %0d class %0d holds %0d credits, wanted %0d", lane, desc_class,
+                           credits[lane][desc_class], keep));
     endtask
 
-    task automatic queue_config(logic [3:0] opcode, logic [7:0] a, logic [27:0] rule, logic [7:0] b, logic [1:0] cls);
-        send_queue[1].push_back(config_packet(opcode, a, rule, b, cls));
-    endtask
-
-    task automatic wait_ready();
-        while (!(ig0_ready && ig1_ready))
-            @(posedge core_clk);
-    endtask
-
-    task automatic apply_reset(int cycles);
-        core_rst_n = 1'b0;
-        repeat (cycles) @(posedge core_clk);
-        #(period_ns / 4.0);
-        core_rst_n = 1'b1;
-        model_reset();
-        fabric_reset();
-    endtask
-
-    task automatic wait_drained(int limit);
-        int n;
-        n = 0;
-        while (n < limit) begin
-            logic busy;
-            busy = send_queue[0].size() != 0 || send_queue[1].size() != 0 || answers.size() != 0;
-            for (int s = 0; s < 256; s++)
-                if (pending[s].size() != 0)
-                    busy = 1'b1;
-            if (!busy)
-                break;
-            @(posedge core_clk);
-            n++;
-        end
-        if (n >= limit)
-            fail("traffic did not drain");
-    endtask
-
-    // Latency of one descriptor alone, pin to pin
-    task automatic check_latency(logic [63:0] d, int bound);
-        longint start;
+    // Latency of one descriptor in an idle engine, pin to pin
+    task automatic check_latency(logic [63:0] d, int bound, string what);
         latency_max = 0;
-        send_queue[d[63]].push_back(d);
-        wait_drained(100);
-        if (latency_max > bound)
-            fail($sformatf("latency %0d cycles for %h, bound %0d", latency_max, d, bound));
+        latency_count = 0;
+        send_desc(d);
+        wait_drained(100, what);
+        if (latency_count != 1)
+            fail($sformatf("%s: %0d descriptors left, expected one", what, latency_count));
+        else if (latency_max > bound)
+            fail($sformatf("%s: latency %0d cycles, bound %0d", what, latency_max, bound));
         else
-            $display("latency %0d cycles for %h", latency_max, d);
+            $display("latency %0d cycles: %s", latency_max, what);
     endtask
+
+    // Throughput over the measurement window, descriptors per cycle times 1000
+    function automatic longint rate(longint count);
+        return count * 1000 / (window_end - window_start);
+    endfunction
+
+    function automatic void open_window(int from, int to);
+        window_start = cycle_count + from;
+        window_end = cycle_count + to;
+        window_accepted = 0;
+        window_sent = 0;
+    endfunction
 
     // Tests
     task automatic run_workload(logic spread);
-        window_start = cycle_count + 400;
-        window_end = cycle_count + 2400;
+        wait_credits_settled();
+        open_window(200, 1000);
         for (int l = 0; l < 2; l++)
             if (spread)
-                queue_spread(l, 2800, 32);
+                fill_spread(l, 2400, 32);
             else
-                queue_random(l, 2800, 127, 1'b0);
-        wait_drained(6000);
+                fill_random(l, 2400, 127, 1'b1);
+        wait_drained(4000, "workload");
         if (spread) begin
-            $display("FIGURE ingress_x1000 %0d", window_accepted * 1000 / (window_end - window_start));
-            $display("FIGURE egress_x1000 %0d", window_sent * 1000 / (window_end - window_start));
-            if (window_accepted * 1000 / (window_end - window_start) < 2000 ||
-                window_sent * 1000 / (window_end - window_start) < 2000)
+            $display("FIGURE ingress_x1000 %0d", rate(window_accepted));
+            $display("FIGURE egress_x1000 %0d", rate(window_sent));
+            if (rate(window_accepted) < 2000 || rate(window_sent) < 2000)
                 fail("sustained throughput below two descriptors per cycle");
         end
         else begin
-            $display("FIGURE random_ingress_x1000 %0d", window_accepted * 1000 / (window_end - window_start));
-            $display("FIGURE random_egress_x1000 %0d", window_sent * 1000 / (window_end - window_start));
+            $display("FIGURE random_ingress_x1000 %0d", rate(window_accepted));
+            $display("FIGURE random_egress_x1000 %0d", rate(window_sent));
         end
     endtask
 
+    // Streams of the rules run, five of them on slice 0
+    function automatic logic [6:0] rule_stream_at(int k);
+        logic [6:0] streams[8] = '{7'd0, 7'd4, 7'd8, 7'd12, 7'd16, 7'd1, 7'd2, 7'd3};
+        return streams[k];
+    endfunction
+
+    function automatic logic [7:0] rule_stream(int lane);
+        return {lane[0], rule_stream_at($urandom % 8)};
+    endfunction
+
     task automatic run_rules();
-        for (int s = 0; s < 8; s++) begin
-            queue_config(4'd0, 8'(s), 28'($urandom), 8'd0, 2'd0);
-            queue_config(4'd0, 8'(128 + s), 28'($urandom), 8'd0, 2'd0);
-            queue_config(4'd1, 8'(s), 28'd0, 8'd0, 2'd0);
+        logic [27:0] rule;
+
+        // Rows written and read back, reserved bits included
+        for (int k = 0; k < 8; k++) begin
+            send_config(4'd0, {1'b0, rule_stream_at(k)}, 28'($urandom), 8'd0, 2'd0);
+            send_config(4'd0, {1'b1, rule_stream_at(k)}, 28'($urandom), 8'd0, 2'd0);
         end
-        wait_drained(500);
+        for (int k = 0; k < 8; k++) begin
+            send_config(4'd1, {1'b0, rule_stream_at(k)}, '0, 8'd0, 2'd0);
+            send_config(4'd1, {1'b1, rule_stream_at(k)}, '0, 8'd0, 2'd0);
+        end
+        wait_drained(500, "rule writes");
+
+        // Traffic with overrides while posted credits of lane 0 run short
         for (int l = 0; l < 2; l++)
-            for (int i = 0; i < 400; i++) begin
-                logic [7:0] s;
-                s = {l[0], 7'($urandom % 8)};
-                send_queue[l].push_back(make_desc(s, 2'($urandom), 1'($urandom), 1'($urandom), 1'b0, 16'($urandom % 2)));
+            for (int i = 0; i < 300; i++)
+                send_desc(make_desc(rule_stream(l), 2'($urandom), 1'($urandom), 1'($urandom), 1'b0,
+                                    16'($urandom % 2)));
+        withhold[0][0] = 1'b1;
+        wait_cycles(120);
+        withhold[0][0] = 1'b0;
+        wait_drained(3000, "rule traffic");
+
+        // Rows rewritten while their streams carry traffic
+        for (int i = 0; i < 300; i++) begin
+            int l;
+            l = i % 2;
+            send_desc(make_desc(rule_stream(l), 2'($urandom), 1'($urandom), 1'($urandom), 1'b0,
+                                16'($urandom % 2)));
+            if (i % 30 == 0) begin
+                rule = 28'($urandom);
+                send_config(4'd0, rule_stream(l), rule, 8'd0, 2'd0);
             end
-        wait_drained(3000);
+        end
+        withhold[1][2] = 1'b1;
+        wait_cycles(80);
+        withhold[1][2] = 1'b0;
+        wait_drained(3000, "rule changes");
     endtask
 
     task automatic run_fences();
-        // Fence with three idle slices
-        check_latency(make_desc(8'd0, 2'd0, 1'b0, 1'b0, 1'b1, 16'd0), 14);
-        send_queue[0].push_back(make_desc(8'd4, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
-        send_queue[0].push_back(make_desc(8'd4, 2'd0, 1'b0, 1'b0, 1'b1, 16'd0));
-        wait_drained(200);
+        // Fences with three idle slices
+        wait_cycles(40);
+        check_latency(make_desc(8'd0, 2'd0, 1'b0, 1'b0, 1'b1, 16'd0), 14, "lane 0 fence in an idle engine");
+        wait_cycles(40);
+        check_latency(make_desc(8'd130, 2'd3, 1'b0, 1'b0, 1'b1, 16'd0), 14, "lane 1 fence in an idle engine");
+        send_desc(make_desc(8'd4, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
+        send_desc(make_desc(8'd5, 2'd2, 1'b0, 1'b0, 1'b0, 16'd0));
+        send_desc(make_desc(8'd4, 2'd0, 1'b0, 1'b0, 1'b1, 16'd0));
+        send_desc(make_desc(8'd4, 2'd3, 1'b0, 1'b0, 1'b0, 16'd0));
+        wait_drained(200, "fence after traffic");
 
         // Fence behind a backlog on the other lane
-        lane_hold[0] = 1'b1;
-        queue_random(1, 200, 4, 1'b0);
-        send_queue[0].push_back(make_desc(8'd9, 2'd2, 1'b0, 1'b0, 1'b1, 16'd0));
-        queue_random(0, 50, 8, 1'b0);
-        repeat (20) @(posedge core_clk);
-        lane_hold[0] = 1'b0;
-        wait_drained(2000);
+        for (int c = 0; c < 4; c++)
+            withhold[1][c] = 1'b1;
+        fill_random(1, 200, 16, 1'b0);
+        wait_drained_ingress(1, 400);
+        send_desc(make_desc(8'd9, 2'd2, 1'b0, 1'b0, 1'b1, 16'd0));
+        for (int i = 0; i < 40; i++)
+            send_desc(make_desc(8'(8 + i % 4), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+        wait_cycles(40);
+        for (int c = 0; c < 4; c++)
+            withhold[1][c] = 1'b0;
+        wait_drained(2000, "fence behind a backlog");
 
-        // Two fences back to back on different lanes
-        queue_random(0, 30, 16, 1'b0);
-        queue_random(1, 30, 16, 1'b0);
-        send_queue[0].push_back(make_desc(8'd3, 2'd0, 1'b0, 1'b0, 1'b1, 16'd0));
-        send_queue[1].push_back(make_desc(8'd131, 2'd3, 1'b0, 1'b0, 1'b1, 16'd0));
-        queue_random(0, 30, 16, 1'b0);
-        queue_random(1, 30, 16, 1'b0);
-        wait_drained(2000);
+        // Lane-1 fence while lane-0 descriptors of all four slices crowd the staging FIFOs. Each slice holds a
+        // stream whose uncredited posted head blocks ten credited descriptors, so all slices issue at once.
+        drain_credits(0, 0, 0);
+        wait_credits_settled();
+        for (int k = 0; k < 4; k++) begin
+            send_desc(make_desc(8'(64 + k), 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+            for (int i = 0; i < 10; i++)
+                send_desc(make_desc(8'(64 + k), 2'(1 + i % 3), 1'b0, 1'b0, 1'b0, 16'd0));
+        end
+        wait_cycles(40);
+        withhold[0][0] = 1'b0;
+        send_desc(make_desc(8'd140, 2'd0, 1'b0, 1'b0, 1'b1, 16'd0));
+        fill_random(1, 20, 16, 1'b0);
+        wait_drained(400, "fence behind a staging backlog");
+
+        // More fences than the engine tracks, all waiting for one stuck descriptor
+        withhold[1][1] = 1'b1;
+        wait_cycles(4);
+        for (int i = 0; i < credits[1][1] + 1; i++)
+            send_desc(make_desc(8'(200 + i % 8), 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
+        for (int i = 0; i < 12; i++) begin
+            send_desc(make_desc(8'(16 + i), 2'(i), 1'b0, 1'b0, 1'b1, 16'd0));
+            send_desc(make_desc(8'(16 + i), 2'(i + 1), 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(8'(160 + i), 2'(i), 1'b0, 1'b0, 1'b0, 16'd0));
+        end
+        wait_cycles(60);
+        withhold[1][1] = 1'b0;
+        wait_drained(1000, "twelve fences");
+
+        // Two fences on different lanes steered back to back, younger traffic keeps lane 0 busy
+        for (int variant = 0; variant < 2; variant++) begin
+            fill_random(0, 30, 16, 1'b0);
+            fill_random(1, 30 + variant, 16, 1'b0);
+            send_desc(make_desc(8'd35, 2'd0, 1'b0, 1'b0, 1'b1, 16'd0));
+            send_desc(make_desc(8'd163, 2'd3, 1'b0, 1'b0, 1'b1, 16'd0));
+            for (int i = 0; i < 150; i++)
+                send_desc(make_desc(8'(36 + i % 24), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(8'd35, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
+            fill_random(1, 30, 16, 1'b0);
+            send_desc(make_desc(8'd163, 2'd2, 1'b0, 1'b0, 1'b0, 16'd0));
+            wait_drained(1000, "back-to-back fences");
+        end
+
+        // Fence deep in a spilled posted queue, with completions that may pass posted
+        send_config(4'd0, 8'd8, 28'h0000100, 8'd0, 2'd0);
+        wait_drained(100, "rule write");
+        drain_credits(0, 0, 0);
+        for (int i = 0; i < 12; i++)
+            send_desc(make_desc(8'd8, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+        send_desc(make_desc(8'd20, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+        send_desc(make_desc(8'd8, 2'd0, 1'b0, 1'b0, 1'b1, 16'd0));
+        send_desc(make_desc(8'd8, 2'd2, 1'b0, 1'b0, 1'b0, 16'd0));
+        send_desc(make_desc(8'd8, 2'd2, 1'b0, 1'b0, 1'b0, 16'd0));
+        send_desc(make_desc(8'd20, 2'd2, 1'b0, 1'b0, 1'b0, 16'd0));
+        wait_cycles(40);
+        withhold[0][0] = 1'b0;
+        wait_drained(400, "spilled fence");
 
         // Random fences in mixed traffic
         for (int i = 0; i < 600; i++) begin
             int l;
             l = i % 2;
-            send_queue[l].push_back(make_desc({l[0], 7'($urandom % 64)}, 2'($urandom), 1'b0, 1'b0,
-                                              ($urandom % 40) == 0, 16'd0));
+            send_desc(make_desc({l[0], 7'($urandom % 64)}, 2'($urandom), 1'b0, 1'b0, ($urandom % 40) == 0, 16'd0));
         end
-        wait_drained(4000);
+        wait_drained(4000, "random fences");
+    endtask
+
+    // Wait until a lane has taken everything queued for it
+    task automatic wait_drained_ingress(int lane, int limit);
+        for (int n = 0; n < limit && send_queue[lane].size() != 0; n++)
+            tick();
+        if (send_queue[lane].size() != 0)
+            fail($sformatf("lane %0d did not take its traffic", lane));
     endtask
 
     task automatic run_config();
-        queue_config(4'd0, 8'd17, 28'hfedcba9, 8'd0, 2'd0);
-        queue_config(4'd1, 8'd17, 28'd0, 8'd0, 2'd0);
-        queue_config(4'd3, 8'd17, 28'd0, 8'd0, 2'd0);
-        queue_config(4'd4, 8'd17, 28'd0, 8'd0, 2'd1);
-        queue_config(4'd7, 8'd17, 28'd0, 8'd0, 2'd0);
-        queue_config(4'd2, 8'd17, 28'd0, 8'd17, 2'd0);
-        queue_config(4'd2, 8'd17, 28'd0, 8'd18, 2'd0);
-        wait_drained(500);
+        // Every slice asleep: rule, context and egress reads
+        wait_cycles(60);
+        for (int s = 0; s < 4; s++) begin
+            send_config(4'd1, 8'(200 + s), '0, 8'd0, 2'd0);
+            send_config(4'd1, 8'(s), '0, 8'd0, 2'd0);
+            send_config(4'd3, 8'(40 + s), '0, 8'd0, 2'd0);
+            send_config(4'd4, 8'(170 + s), '0, 8'd0, 2'(s));
+        end
+        wait_drained(300, "reads of sleeping slices");
 
-        // Swap of streams with different histories, then a second swap
-        for (int i = 0; i < 5; i++)
-            send_queue[0].push_back(make_desc(8'd16, 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
-        for (int i = 0; i < 2; i++)
-            send_queue[0].push_back(make_desc(8'd17, 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
-        wait_drained(500);
-        queue_config(4'd2, 8'd16, 28'd0, 8'd17, 2'd0);
-        queue_config(4'd3, 8'd16, 28'd0, 8'd0, 2'd0);
-        queue_config(4'd1, 8'd16, 28'd0, 8'd0, 2'd0);
-        queue_config(4'd1, 8'd17, 28'd0, 8'd0, 2'd0);
-        queue_config(4'd2, 8'd17, 28'd0, 8'd19, 2'd0);
-        wait_drained(500);
+        // Rule write and reads, unknown opcodes, bad swaps
+        send_config(4'd0, 8'd17, 28'hfedcba9, 8'd0, 2'd0);
+        send_config(4'd1, 8'd17, '0, 8'd0, 2'd0);
+        send_config(4'd3, 8'd17, '0, 8'd0, 2'd0);
+        send_config(4'd4, 8'd17, '0, 8'd0, 2'd1);
+        send_config(4'd5, 8'd17, '0, 8'd0, 2'd0);
+        send_config(4'd15, 8'd17, '0, 8'd0, 2'd0);
+        send_config(4'd2, 8'd17, '0, 8'd17, 2'd0);
+        send_config(4'd2, 8'd17, '0, 8'd21, 2'd0);
+        send_config(4'd2, 8'd145, '0, 8'd17, 2'd0);
+        wait_drained(300, "packet checks");
+
+        // Stream 127 on lane 0 looks like stream 255 on the wire and is plain traffic
+        for (int i = 0; i < 4; i++) begin
+            logic [63:0] d;
+            d = make_desc(8'd127, 2'(i), 1'b0, 1'b0, 1'b0, 16'd0);
+            d[63] = 1'b1;
+            send_queue[0].push_back(item_t'{d, 0});
+        end
+        wait_drained(100, "stream 127");
+
+        // Swaps of streams with different histories: 24 at 9/9, 25 at 0/0
+        send_config(4'd0, 8'd24, 28'h1234567, 8'd0, 2'd0);
+        send_config(4'd0, 8'd25, 28'h7654321, 8'd0, 2'd0);
+        for (int i = 0; i < 9; i++)
+            send_desc(make_desc(8'd24, 2'(i), 1'b0, 1'b0, 1'b0, 16'd0));
+        wait_drained(200, "stream 24");
+        send_swap(8'd24, 8'd25, 1'b0);
+        send_config(4'd3, 8'd25, '0, 8'd0, 2'd0);
+        send_config(4'd1, 8'd24, '0, 8'd0, 2'd0);
+        send_config(4'd1, 8'd25, '0, 8'd0, 2'd0);
+        for (int c = 0; c < 4; c++)
+            send_config(4'd4, 8'd24, '0, 8'd0, 2'(c));
+        wait_drained(300, "first swap");
         for (int i = 0; i < 40; i++)
-            send_queue[0].push_back(make_desc(8'(16 + i % 4), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
-        wait_drained(500);
+            send_desc(make_desc(8'(24 + i % 2), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+        wait_drained(300, "traffic after the first swap");
 
-        // Refused swap of a busy stream, racing with traffic of the same lane
+        // Second swap of one of them, then traffic and reads
+        send_swap(8'd24, 8'd27, 1'b0);
+        send_config(4'd3, 8'd27, '0, 8'd0, 2'd0);
+        send_config(4'd3, 8'd25, '0, 8'd0, 2'd0);
+        wait_drained(300, "second swap");
+        for (int i = 0; i < 40; i++)
+            send_desc(make_desc(8'(24 + i % 4), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+        wait_drained(300, "traffic after the second swap");
+        send_config(4'd4, 8'd27, '0, 8'd0, 2'd2);
+
+        // Swap of a stream with a descriptor in flight is refused
+        drain_credits(0, 3, 0);
+        send_desc(make_desc(8'd24, 2'd3, 1'b0, 1'b0, 1'b0, 16'd0));
+        wait_cycles(30);
+        send_swap(8'd24, 8'd26, 1'b1);
+        send_swap(8'd26, 8'd24, 1'b1);
+        wait_cycles(60);
+        withhold[0][3] = 1'b0;
+        wait_drained(300, "refused swap");
+        send_swap(8'd24, 8'd26, 1'b0);
+        send_config(4'd3, 8'd26, '0, 8'd0, 2'd0);
+        wait_drained(300, "swap after the refusal");
+
+        // Swap of two lane-0 streams while lane 0 carries their traffic right up to the packet
+        for (int round = 0; round < 4; round++) begin
+            lane_hold[1] = 1'b1;
+            for (int i = 0; i < 60; i++)
+                send_desc(make_desc(8'(32 + i % 3), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+            send_swap(8'd32, 8'd33, 1'b0);
+            send_config(4'd3, 8'd33, '0, 8'd0, 2'd0);
+            wait_cycles(20 + 8 * round);
+            lane_hold[1] = 1'b0;
+            wait_drained(500, "swap racing with traffic");
+        end
+
+        // Deterministic refusal of the same pair, then a swap of the idle pair
+        drain_credits(0, 1, 0);
+        send_desc(make_desc(8'd33, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
+        send_desc(make_desc(8'd32, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+        wait_cycles(30);
+        send_swap(8'd32, 8'd33, 1'b1);
+        wait_cycles(40);
+        withhold[0][1] = 1'b0;
+        wait_drained(300, "refused busy swap");
+        send_swap(8'd32, 8'd33, 1'b0);
+        send_config(4'd3, 8'd33, '0, 8'd0, 2'd0);
+        wait_drained(300, "idle swap");
+
+        // Traffic of both streams right behind a swap of the idle pair
+        send_swap(8'd32, 8'd33, 1'b0);
+        send_config(4'd3, 8'd33, '0, 8'd0, 2'd0);
+        wait_cycles(1);
+        for (int i = 0; i < 40; i++)
+            send_desc(make_desc(8'(32 + i % 2), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+        wait_drained(300, "traffic behind the idle swap");
+
+        // Swap of lane-1 streams racing with lane-1 traffic, reads of busy streams
         lane_hold[1] = 1'b1;
         for (int i = 0; i < 60; i++)
-            send_queue[1].push_back(make_desc(8'(160 + i % 8), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
-        queue_config(4'd2, 8'd160, 28'd0, 8'd161, 2'd0);
+            send_desc(make_desc(8'(160 + i % 8), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+        send_swap(8'd160, 8'd161, 1'b0);
         for (int i = 0; i < 30; i++)
-            send_queue[1].push_back(make_desc(8'(170 + i % 4), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
-        queue_config(4'd2, 8'd188, 28'd0, 8'd189, 2'd0);
+            send_desc(make_desc(8'(160 + i % 4), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+        send_config(4'd3, 8'd161, '0, 8'd0, 2'd0);
+        send_config(4'd4, 8'd162, '0, 8'd0, 2'($urandom));
         for (int i = 0; i < 30; i++)
-            send_queue[1].push_back(make_desc(8'(176 + i % 4), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(8'(160 + i % 4), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
         lane_hold[1] = 1'b0;
-        wait_drained(1000);
-
-        // Sleeping slices answer rule reads
-        for (int s = 0; s < 4; s++)
-            queue_config(4'd1, 8'(200 + s), 28'd0, 8'd0, 2'd0);
-        wait_drained(300);
+        for (int i = 0; i < 60; i++)
+            send_desc(make_desc(8'(32 + i % 4), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+        send_config(4'd3, 8'd32, '0, 8'd0, 2'd0);
+        send_config(4'd4, 8'd33, '0, 8'd0, 2'($urandom));
+        wait_drained(1000, "lane 1 swap");
     endtask
 
     task automatic run_credits();
         int limits[3] = '{1, 2, 4};
         foreach (limits[k]) begin
-            buffer_limit = limits[k];
-            queue_random(0, 150, 32, 1'b0);
-            queue_random(1, 150, 32, 1'b0);
-            queue_config(4'd1, 8'd5, 28'd0, 8'd0, 2'd0);
-            send_queue[1].push_back(make_desc(8'd140, 2'd2, 1'b0, 1'b0, 1'b1, 16'd0));
-            queue_config(4'd3, 8'd5, 28'd0, 8'd0, 2'd0);
-            wait_drained(6000);
+            set_buffer_limit(limits[k]);
+            fill_random(0, 150, 32, 1'b0);
+            fill_random(1, 150, 32, 1'b0);
+            send_config(4'd1, 8'd5, '0, 8'd0, 2'd0);
+            send_desc(make_desc(8'd140, 2'd2, 1'b0, 1'b0, 1'b1, 16'd0));
+            send_config(4'd3, 8'd5, '0, 8'd0, 2'd0);
+            fill_random(1, 50, 32, 1'b0);
+            wait_drained(6000, $sformatf("traffic with %0d credits", limits[k]));
         end
-        buffer_limit = 16;
+        set_buffer_limit(16);
+        wait_credits_settled();
+
+        // One free lane-1 completion credit, taken by a fence that waits for a stuck lane-0 descriptor
+        for (int variant = 0; variant < 2; variant++) begin
+            drain_credits(1, 2, 1);
+            drain_credits(0, 0, 0);
+            send_desc(make_desc(8'd5, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+            wait_cycles(2);
+            send_desc(make_desc(8'd140, 2'd2, 1'b0, 1'b0, 1'b1, 16'd0));
+            send_config(4'd1, 8'd140, '0, 8'd0, 2'd0);
+            send_desc(make_desc(8'd141, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(8'd140, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
+            wait_cycles(40);
+            if (variant == 0) begin
+                withhold[0][0] = 1'b0;
+                wait_cycles(30);
+                withhold[1][2] = 1'b0;
+            end
+            else begin
+                withhold[1][2] = 1'b0;
+                wait_cycles(30);
+                withhold[0][0] = 1'b0;
+            end
+            wait_drained(400, "fence holding the only completion credit");
+        end
     endtask
 
     task automatic run_chain();
-        // Single busy slice, distinct streams so that no rule blocks
-        window_start = cycle_count + 100;
-        window_end = cycle_count + 500;
-        window_sent = 0;
-        for (int i = 0; i < 600; i++)
-            send_queue[i % 2].push_back(make_desc({1'(i % 2), 5'($urandom), 2'd1}, 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
-        wait_drained(3000);
-        if (window_sent * 10 < (window_end - window_start) * 9)
-            fail($sformatf("single slice sent %0d in %0d cycles", window_sent, window_end - window_start));
+        // Single busy slice, issuing one per cycle
+        wait_credits_settled();
+        open_window(150, 550);
+        for (int i = 0; i < 800; i++)
+            send_desc(make_desc({1'(i % 2), 5'($urandom), 2'd0}, 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+        wait_drained(3000, "single slice");
+        $display("FIGURE single_slice_x1000 %0d", rate(window_sent));
+        if (rate(window_sent) < 900)
+            fail($sformatf("single slice issued %0d per 1000 cycles", rate(window_sent)));
+        window_start = 0;
+        window_end = 0;
 
-        // Dependency chain, watched on the egress pins only
-        lane_hold[0] = 1'b1;
+        // More uncredited posted descriptors for slice 0 than its queue holds, so lane 0 must stall
+        drain_credits(0, 0, 0);
+        for (int i = 0; i < 160; i++)
+            send_desc(make_desc({1'b0, 5'(i), 2'd0}, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+        send_desc(make_desc(8'd1, 2'd1, 1'b0, 1'b0, 1'b1, 16'd0));
+        wait_cycles(250);
+        withhold[0][0] = 1'b0;
+        wait_drained(1500, "full posted queue");
+
+        // Dependency chain behind a fence, released in one cycle
+        drain_credits(0, 0, 0);
+        wait_credits_settled();
+        send_desc(make_desc(8'd1, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+        send_desc(make_desc(8'd4, 2'd1, 1'b0, 1'b0, 1'b1, 16'd0));
         for (int i = 0; i < 12; i++)
-            send_queue[0].push_back(make_desc(8'd6, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
-        lane_hold[0] = 1'b0;
-        begin
-            int first, last, seen;
-            seen = 0;
-            first = 0;
-            last = 0;
-            for (int n = 0; n < 200 && seen < 12; n++) begin
-                @(posedge core_clk);
-                if (eg0_valid && eg0_data[63:56] == 8'd6) begin
-                    if (seen == 0)
-                        first = n;
-                    last = n;
-                    seen++;
-                end
-            end
-            if (seen == 12 && last - first != 11)
-                fail($sformatf("chain of 12 left over %0d cycles", last - first + 1));
+            send_desc(make_desc(8'd4, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
+        watch_stream = 8'd4;
+        watch_cycles.delete();
+        wait_cycles(40);
+        withhold[0][0] = 1'b0;
+        wait_drained(300, "dependency chain");
+        if (watch_cycles.size() != 13)
+            fail($sformatf("dependency chain: %0d of 13 descriptors seen", watch_cycles.size()));
+        else begin
+            $display("dependency chain: fence in cycle %0d, chain in cycles %0d to %0d", watch_cycles[0],
+                     watch_cycles[1], watch_cycles[12]);
+            if (watch_cycles[12] - watch_cycles[1] != 11)
+                fail($sformatf("chain of 12 left over %0d cycles", watch_cycles[12] - watch_cycles[1] + 1));
         end
-        wait_drained(200);
+        watch_stream = 8'd255;
+        watch_cycles.delete();
     endtask
 
     task automatic run_latency();
-        repeat (50) @(posedge core_clk);
-        check_latency(make_desc(8'd33, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0), 14);
-        check_latency(make_desc(8'd150, 2'd3, 1'b0, 1'b0, 1'b0, 16'd0), 14);
-        check_latency(make_desc(8'd7, 2'd0, 1'b0, 1'b0, 1'b1, 16'd0), 14);
-        buffer_limit = 1;
-        repeat (20) @(posedge core_clk);
-        check_latency(make_desc(8'd34, 2'd2, 1'b0, 1'b0, 1'b0, 16'd0), 14);
-        buffer_limit = 16;
+        // First descriptor to each sleeping slice, on both lanes
+        for (int l = 0; l < 2; l++)
+            for (int s = 0; s < 4; s++) begin
+                wait_cycles(40);
+                check_latency(make_desc({l[0], 5'(8 + s), 2'(s)}, 2'(s), 1'b0, 1'b0, 1'b0, 16'd0), 14,
+                              $sformatf("lane %0d slice %0d class %0d", l, s, s));
+            end
+        wait_cycles(40);
+        check_latency(make_desc(8'd7, 2'd0, 1'b0, 1'b0, 1'b1, 16'd0), 14, "fence in an idle engine");
+        wait_cycles(40);
+        check_latency(make_desc(8'd134, 2'd1, 1'b0, 1'b0, 1'b1, 16'd0), 14, "lane 1 fence in an idle engine");
+
+        // A single free credit of the class
+        drain_credits(0, 1, 1);
+        wait_cycles(40);
+        check_latency(make_desc(8'd34, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0), 14, "single free lane 0 credit");
+        withhold[0][1] = 1'b0;
+        drain_credits(1, 2, 1);
+        wait_cycles(40);
+        check_latency(make_desc(8'd163, 2'd2, 1'b0, 1'b0, 1'b0, 16'd0), 14, "single free lane 1 credit");
+        withhold[1][2] = 1'b0;
+        wait_credits_settled();
+    endtask
+
+    // First accesses, offered through the reset so that they go in the first ready cycle
+    function automatic void offer_first_access(logic [7:0] stream);
+        send_desc(make_desc(stream, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
+        send_config(4'd1, stream, '0, 8'd0, 2'd0);
+        send_config(4'd3, stream, '0, 8'd0, 2'd0);
+        send_config(4'd4, stream, '0, 8'd0, 2'd1);
+        send_desc(make_desc(8'(stream + 128), 2'd2, 1'b0, 1'b0, 1'b0, 16'd0));
+    endfunction
+
+    task automatic check_first_access();
+        for (int l = 0; l < 2; l++)
+            if (first_accept[l] != rise_cycle[l])
+                fail($sformatf("lane %0d ready from cycle %0d, first access in cycle %0d", l, rise_cycle[l],
+                               first_accept[l]));
+    endtask
+
+    task automatic reset_in_traffic(int cycles, logic [7:0] stream);
+        core_rst_n = 1'b0;
+        send_queue[0].delete();
+        send_queue[1].delete();
+        offer_first_access(stream);
+        wait_cycles(cycles);
+        core_rst_n = 1'b1;
+        wait_engine_ready(400);
+        fill_random(0, 300, 127, 1'b1);
+        fill_random(1, 300, 127, 1'b1);
+        wait_drained(3000, "traffic after reset");
+        check_first_access();
     endtask
 
     task automatic run_reset();
-        queue_random(0, 800, 127, 1'b1);
-        queue_random(1, 800, 127, 1'b1);
-        repeat (300) @(posedge core_clk);
-        credits_during_reset = 1'b1;
-        send_queue[0].delete();
-        send_queue[1].delete();
-        apply_reset(20);
-        repeat (3) @(posedge core_clk);
-        if (ig0_ready || ig1_ready || eg0_crd_ready || eg1_crd_ready)
-            fail("ready high during the reset sweeps");
-        while (!(ig0_ready && ig1_ready))
-            @(negedge core_clk);
-        credits_during_reset = 1'b0;
-        // Access in the first cycle after reset ends
-        send_queue[0].push_back(make_desc(8'd12, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
-        queue_config(4'd1, 8'd12, 28'd0, 8'd0, 2'd0);
-        queue_random(0, 300, 127, 1'b0);
-        queue_random(1, 300, 127, 1'b0);
-        wait_drained(3000);
+        check_first_access();
+        wait_drained(200, "first access");
+
+        // Traffic, rules and a fence in flight when the reset comes
+        send_config(4'd0, 8'd12, 28'h0ffffff, 8'd0, 2'd0);
+        send_config(4'd0, 8'd140, 28'h0ffffff, 8'd0, 2'd0);
+        fill_random(0, 400, 127, 1'b1);
+        fill_random(1, 400, 127, 1'b1);
+        send_desc(make_desc(8'd12, 2'd0, 1'b0, 1'b0, 1'b1, 16'd0));
+        withhold[0][2] = 1'b1;
+        wait_cycles(250);
+        withhold[0][2] = 1'b0;
+
+        // Fewer buffers after this reset, so that a credit counted in reset would be spent
+        buffer_limit = 2;
+        reset_in_traffic(20, 8'd12);
+
+        // Short reset with a swap and rule writes in progress
+        buffer_limit = 16;
+        fill_random(0, 200, 127, 1'b1);
+        send_swap(8'd40, 8'd41, 1'b0);
+        send_config(4'd0, 8'd12, 28'h0ffffff, 8'd0, 2'd0);
+        fill_random(1, 200, 127, 1'b1);
+        wait_cycles(120);
+        reset_in_traffic(3, 8'd140);
     endtask
 
     initial begin
+        period_ns = 1.176;
+        test = "workload";
+        seed = 1;
+        void'($value$plusargs("test=%s", test));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("period_ns=%f", period_ns));
+        void'($urandom(seed));
+        core_clk = 1'b0;
+        core_rst_n = 1'b0;
         ig0_valid = 1'b0;
         ig1_valid = 1'b0;
         ig0_data = '0;
@@ -606,20 +1143,38 @@ module toe_tb;
         eg1_crd_class = '0;
         lane_hold = '{1'b0, 1'b0};
         return_class = '{2'd0, 2'd0};
-        credits_during_reset = 1'b0;
+        for (int l = 0; l < 2; l++)
+            for (int c = 0; c < 4; c++)
+                withhold[l][c] = 1'b0;
+        buffer_limit = 16;
+        errors = 0;
+        order_count = 0;
         cycle_count = 0;
-        handle_count = 0;
+        last_activity = 0;
+        accepted_total = 0;
+        sent_total = 0;
         window_start = 0;
         window_end = 0;
+        window_accepted = 0;
+        window_sent = 0;
+        latency_max = 0;
+        latency_count = 0;
+        watch_stream = 8'd255;
+        handle_count = 0;
+        reset_low_edges = 0;
+        since_release = 0;
         model_reset();
-        fabric_reset();
         fork
-            drive_lane(0);
-            drive_lane(1);
+            forever #(period_ns / 2.0) core_clk = ~core_clk;
+            drive_inputs();
         join_none
-        #(period_ns * 4.3);
-        apply_reset(6);
-        wait_ready();
+
+        // Power-on reset; the reset run offers its first accesses through it
+        if (test == "reset")
+            offer_first_access(8'd12);
+        wait_cycles(8);
+        core_rst_n = 1'b1;
+        wait_engine_ready(400);
 
         if (test == "workload")
             run_workload(1'b1);
@@ -640,14 +1195,12 @@ module toe_tb;
         else if (test == "reset")
             run_reset();
         else if (test == "idle")
-            repeat (3000) @(posedge core_clk);
+            wait_cycles(2000);
         else
             fail({"unknown test ", test});
 
-        wait_drained(2000);
-        repeat (20) @(posedge core_clk);
-        if (eg0_valid || eg1_valid)
-            fail("egress after the traffic drained");
+        wait_drained(2000, "final traffic");
+        wait_cycles(40);
         $display("cycles %0d accepted %0d sent %0d", cycle_count, accepted_total, sent_total);
         if (errors == 0)
             $display("BENCH PASS");
@@ -658,7 +1211,8 @@ module toe_tb;
 
     // Watchdog
     initial begin
-        #(period_ns * 40000.0);
+        #1;
+        #(period_ns * 15000.0);
         $display("BENCH FAIL watchdog after %0d cycles", cycle_count);
         $finish;
     end

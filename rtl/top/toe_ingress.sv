@@ -1,8 +1,8 @@
-// Ingress lane: skid buffer, I1 input register, I2 context read, context write-back at steering.
-// The skid buffer and ig_ready sit on the always-on clock, the rest on the ingress-end clock. Every entry
-// carries the number of descriptors of the other lane accepted before it, so a fence can be held until
-// the other lane holds nothing older. The I2 row is saved while a descriptor waits in I2, which leaves the
-// read port free for the decoder and keeps the context bypass simple.
+// Ingress lane of toe_top. A descriptor from the pins lands in I1, or in the two-entry skid buffer behind it
+// when I1 is full, and both sit on the always-on clock, so we capture it even while the ingress end sleeps.
+// I1 reads the context row into I2, where the descriptor waits until steering takes it and the incremented
+// ingress sequence is written back. Every entry counts the descriptors of the other lane that were accepted
+// before it and are still held here, so that a fence can wait until that count is zero.
 module toe_ingress #(
     parameter logic LANE = 1'b0
 ) (
@@ -13,7 +13,10 @@ module toe_ingress #(
 
     input  logic        ig_valid,
     output logic        ig_ready,
+    // Bit 63 comes from the lane, not from the pin.
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [63:0] ig_data,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output logic [2:0]  occupancy,
     output logic        accept,
@@ -23,11 +26,11 @@ module toe_ingress #(
     input  logic        other_pop,
 
     input  logic        stop,
-    input  logic        decoder_busy,
     output logic        packet_valid,
     output logic [63:0] packet_data,
     input  logic        packet_take,
 
+    output logic        i1_valid,
     output logic        i2_valid,
     output logic [47:0] i2_data,
     output logic [1:0]  i2_slice,
@@ -41,47 +44,55 @@ module toe_ingress #(
     output logic [17:0] table_read_data,
 
     input  logic        clear_active,
-    input  logic [6:0]  clear_row,
-
-    output logic        busy
+    input  logic [6:0]  clear_row
 );
 
-    logic [63:0] skid_data [2];
-    logic [2:0]  skid_ahead [2];
-    logic [1:0]  skid_count;
-    logic        skid_head;
+    logic [1:0][63:0] skid_data;
+    logic [1:0][2:0]  skid_ahead;
+    logic [1:0]       skid_count;
+    logic             skid_head;
 
-    logic        i1_valid;
-    logic [63:0] i1_data;
-    logic [2:0]  i1_ahead;
-    logic        i1_packet;
-    logic        i1_load;
-    logic        i1_to_i2;
-    logic        i1_advance;
+    logic [63:0]      i1_data;
+    logic [2:0]       i1_ahead;
 
-    logic [2:0]  i2_ahead;
-    logic        i2_fresh;
-    logic [17:0] i2_saved;
-    logic [17:0] i2_row;
+    logic [2:0]       i2_ahead;
+    logic             i2_fresh;
+    logic [17:0]      i2_saved;
+    logic [17:0]      i2_row;
 
-    logic [2:0]  new_ahead;
-    logic        bypass_pin;
-    logic        skid_push;
-    logic        skid_pop;
-    logic [1:0]  skid_count_next;
-    logic        skid_write_slot;
+    logic [63:0]      lane_data;
+    logic [2:0]       new_ahead;
+    logic             i1_packet;
+    logic             i1_to_i2;
+    logic             i1_free;
+    logic             skid_any;
+    logic             skid_push;
+    logic             skid_pop;
+    logic [1:0]       skid_count_next;
+    logic             skid_write_slot;
+    logic             i1_valid_next;
 
-    logic        read_enable;
-    logic [6:0]  read_address;
-    logic [63:0] read_data;
-    logic        write_enable;
-    logic [6:0]  write_address;
-    logic [63:0] write_data;
-    logic        bypass_hit;
-    logic [17:0] bypass_data;
-    logic [17:0] read_resolved;
+    logic             read_enable;
+    logic [6:0]       read_address;
+    // The context row fills only bits 17:0 of the table word.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0]      read_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic             write_enable;
+    logic [6:0]       write_address;
+    logic [63:0]      write_data;
+    logic             bypass_hit;
+    logic [17:0]      bypass_data;
+    logic [17:0]      read_resolved;
 
-    // other-lane descriptors older than a new entry
+    function automatic logic [2:0] after_pop(input logic [2:0] ahead, input logic popped);
+        if (popped && (ahead != 3'd0)) begin
+            return ahead - 3'd1;
+        end
+        return ahead;
+    endfunction
+
+    // Descriptors of the other lane older than a new entry. Lane 0 counts first in a shared cycle.
     always_comb begin
         new_ahead = other_occupancy - {2'b0, other_pop};
         if (LANE) begin
@@ -89,6 +100,7 @@ module toe_ingress #(
         end
     end
 
+    assign lane_data = {LANE, ig_data[62:0]};
     assign accept = ig_valid & ig_ready;
     assign occupancy = {1'b0, skid_count} + {2'b0, i1_valid} + {2'b0, i2_valid};
 
@@ -96,65 +108,59 @@ module toe_ingress #(
     assign i1_packet = LANE & (i1_data[62:56] == 7'h7f);
     assign packet_valid = i1_valid & i1_packet;
     assign packet_data = i1_data;
-    assign i1_to_i2 = i1_valid & !i1_packet & !stop & !decoder_busy & !table_read & (!i2_valid | steer_go);
-    assign i1_advance = i1_to_i2 | (packet_valid & packet_take);
-    assign i1_load = !i1_valid | i1_advance;
+    assign i1_to_i2 = i1_valid & !i1_packet & !stop & !table_read & (!i2_valid | steer_go);
+    assign i1_free = !i1_valid | i1_to_i2 | (packet_valid & packet_take);
     assign pop = steer_go | (packet_valid & packet_take);
 
-    // skid buffer
-    assign bypass_pin = (skid_count == 2'd0) & i1_load;
-    assign skid_push = accept & !bypass_pin;
-    assign skid_pop = (skid_count != 2'd0) & i1_load;
+    // Skid buffer
+    assign skid_any = (skid_count != 2'd0);
+    assign skid_push = accept & (skid_any | !i1_free);
+    assign skid_pop = skid_any & i1_free;
     assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
-    assign skid_write_slot = skid_head ^ (skid_count[0] ^ skid_pop);
+    assign skid_write_slot = skid_head ^ skid_count[0];
+    assign i1_valid_next = i1_free ? (skid_any | accept) : 1'b1;
 
     always_ff @(posedge clk_always) begin
         if (!rst_n) begin
             skid_count <= 2'd0;
             skid_head <= 1'b0;
             ig_ready <= 1'b0;
+            i1_valid <= 1'b0;
         end else begin
             skid_count <= skid_count_next;
             if (skid_pop) begin
                 skid_head <= !skid_head;
             end
             ig_ready <= open & (skid_count_next != 2'd2);
+            i1_valid <= i1_valid_next;
         end
     end
 
     always_ff @(posedge clk_always) begin
-        for (int i = 0; i < 2; i++) begin
-            if (skid_push && (skid_write_slot == i[0])) begin
-                skid_data[i] <= ig_data;
-                skid_ahead[i] <= new_ahead;
-            end else if (other_pop && (skid_ahead[i] != 3'd0)) begin
-                skid_ahead[i] <= skid_ahead[i] - 3'd1;
+        for (int slot = 0; slot < 2; slot++) begin
+            if (skid_push && (skid_write_slot == slot[0])) begin
+                skid_data[slot] <= lane_data;
+                skid_ahead[slot] <= new_ahead;
+            end else begin
+                skid_ahead[slot] <= after_pop(skid_ahead[slot], other_pop);
             end
         end
     end
 
     // I1 register
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            i1_valid <= 1'b0;
-        end else if (i1_load) begin
-            i1_valid <= (skid_count != 2'd0) | accept;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (i1_load && (skid_count != 2'd0)) begin
+    always_ff @(posedge clk_always) begin
+        if (i1_free && skid_any) begin
             i1_data <= skid_data[skid_head];
-            i1_ahead <= (other_pop && (skid_ahead[skid_head] != 3'd0)) ? skid_ahead[skid_head] - 3'd1 : skid_ahead[skid_head];
-        end else if (i1_load) begin
-            i1_data <= {LANE, ig_data[62:0]};
+            i1_ahead <= after_pop(skid_ahead[skid_head], other_pop);
+        end else if (i1_free && accept) begin
+            i1_data <= lane_data;
             i1_ahead <= new_ahead;
-        end else if (other_pop && (i1_ahead != 3'd0)) begin
-            i1_ahead <= i1_ahead - 3'd1;
+        end else begin
+            i1_ahead <= after_pop(i1_ahead, other_pop);
         end
     end
 
-    // context table, slice in 17:16 and ingress sequence in 15:0
+    // Context table: slice in 17:16, ingress sequence in 15:0
     assign read_enable = i1_to_i2 | table_read;
     assign read_address = table_read ? table_address : i1_data[62:56];
 
@@ -185,7 +191,7 @@ module toe_ingress #(
         .write_data    (write_data)
     );
 
-    // A read of the row written on the same edge returns the old word, so keep the new one.
+    // A read of the row written on the same edge returns the old word, so we keep the new one beside it.
     always_ff @(posedge clk) begin
         if (read_enable) begin
             bypass_hit <= write_enable & (write_address == read_address);
@@ -211,20 +217,19 @@ module toe_ingress #(
         end
     end
 
+    // The row is read only once, so a descriptor that waits in I2 keeps its own copy.
     always_ff @(posedge clk) begin
         i2_saved <= i2_row;
         if (i1_to_i2) begin
             i2_data <= {i1_data[63:32], i1_data[15:0]};
-            i2_ahead <= (other_pop && (i1_ahead != 3'd0)) ? i1_ahead - 3'd1 : i1_ahead;
-        end else if (other_pop && (i2_ahead != 3'd0)) begin
-            i2_ahead <= i2_ahead - 3'd1;
+            i2_ahead <= after_pop(i1_ahead, other_pop);
+        end else begin
+            i2_ahead <= after_pop(i2_ahead, other_pop);
         end
     end
 
     assign i2_row = i2_fresh ? read_resolved : i2_saved;
     assign i2_slice = i2_row[17:16];
     assign i2_ahead_zero = (i2_ahead == 3'd0);
-
-    assign busy = (skid_count != 2'd0) | accept | i1_valid | i2_valid | table_read | table_write | clear_active | other_pop;
 
 endmodule

@@ -1,0 +1,563 @@
+Kastelruth-TOE specification
+============================
+
+Kastelruth-TOE is the transaction ordering engine of one x16 port of the accelerator attach controller. It
+takes 64-bit descriptors from two ingress lanes of the transaction layer, keeps each stream's descriptors in
+the order that the stream's rule row asks for, and sends them out on two credited egress lanes to the
+accelerator fabric. The engine is built in ASAP7 for 850 MHz (``core_clk``, 1.176 ns) at SS, 0.63 V and 100
+C. It is one top level, ``toe_top``, and four copies of the hardened partition ``toe_slice``, about 121,000
+cells and 24 SRAMs in all.
+
+The ports, the descriptor, the ordering rules, the configuration packets and the behaviour in reset are
+given in the Kastelruth-TOE interface, and they are not repeated here. This document explains how the engine
+meets them, and derives its main sizes and margins. Nothing has been synthesised, placed or timed yet, so
+every figure below comes from arithmetic on the assumptions stated beside it, not from a run. Figures that
+rest on an estimate, or on the SRAMs' typical-only views, are marked (est.).
+
+Engine
+------
+
+A descriptor enters on ``ig0_`` or ``ig1_``, and the lane is bit 63 of its stream. The top looks the stream
+up in its lane's context table, which says which slice owns the stream, and steers the descriptor to that
+slice. Each slice owns 64 streams. It keeps four class queues, and every cycle it issues the oldest
+descriptor that the rules let pass everything older of its stream. The top merges the four slices' issues
+onto the egress lane of each stream, stamps the stream's egress sequence number and sends it out.
+
+Each of the two lanes carries half of the 256 streams, so the top holds four 128x64 SRAMs: a context table
+per ingress lane and an egress table per egress lane. Stream 255 is reserved for configuration packets,
+which the decoder takes out of lane 1.
+
+The engine sustains two descriptors per cycle in and out when traffic spreads over the slices and no rule
+blocks. Each slice issues at most one per cycle, so this needs each lane's traffic spread over the slices,
+as in the workload run of the testbench.
+
+Pipelines
+---------
+
+Every stage below is one register. The ingress side runs once per lane.
+
+=====  ===========================================================================  ===============
+stage  top, ingress                                                                 clock branch
+=====  ===========================================================================  ===============
+I1     input register behind a two-entry skid buffer, ``ig*_ready`` registered      always-on
+I2     context row read at stream[6:0], held with the descriptor while it waits     ingress end
+I3     steering into the slice's steering FIFO or its ``st_`` output register       west inner band
+=====  ===========================================================================  ===============
+
+=====  ===========================================================================  ===============
+stage  top, egress                                                                  clock branch
+=====  ===========================================================================  ===============
+E1     merge register, one staging FIFO head a cycle, round robin                   east inner band
+E2     egress row read at stream[6:0]                                               egress end
+E3     egress sequence into bits 31:16, consumed credit counted, row written back   egress end
+E4     output register to ``eg*_valid`` and ``eg*_data``                            egress end
+=====  ===========================================================================  ===============
+
+=====================  ==============================================================================
+slice stage            content
+=====================  ==============================================================================
+port registers         steer, marker, credit and configuration inputs, on the always-on branch
+enqueue                arrival stamp into bits 31:16, credit bit into the class bits, rule table read
+window insertion       entry, its six rule bits and its row and column of the matrix written
+select                 oldest ready entry into the issue register (``is_valid``, ``is_data``)
+=====================  ==============================================================================
+
+A descriptor that finds its window full goes into the SRAM part of its class queue instead and comes back
+through the rule table read when the window has room.
+
+Latency
+~~~~~~~
+
+An unblocked descriptor in an idle engine takes 12 edges from ingress pin to egress pin. The bound is 14
+cycles, so two edges are left for a repeater stage on steering or merge, should placement need one.
+
+====  ==============================================
+edge  register reached
+====  ==============================================
+1     I1
+2     I2
+3     I3 (steering FIFO bypassed when empty)
+4     slice input register
+5     rule table read
+6     window insertion
+7     issue register
+8     staging FIFO head (bypassed when empty)
+9     E1
+10    E2
+11    E3
+12    E4, at the egress pins
+====  ==============================================
+
+The same count holds for a fence in an idle engine, because ``st_drained`` lets it skip the slices that held
+nothing older. A descriptor that finds no free credit at steering is held by the fabric rather than by the
+engine, and the bound does not apply to it.
+
+Steering
+--------
+
+Each slice has a four-deep steering FIFO in the top, written by both lanes and bypassed when empty. Two
+lanes that pick the same slice in one cycle therefore both move on, lane 0's descriptor first, and the FIFO
+drains one descriptor a cycle into the slice.
+
+The top keeps, per slice and class, the exact number of free entries in the slice's queue (128 after reset),
+counting down at steering and up at every issue. A descriptor is steered only when its class has a free
+entry and its FIFO has room, so the slice needs no ready. The slice's only stall is ``st_hold``, which it
+raises when its next arrival stamp would come within 2^15 minus 64 of its oldest live stamp. Stamps are
+compared modulo 2^16, so this keeps every live stamp within half the range, and the 64 spare values more
+than cover the four transfers that may still arrive during the round trip of ``st_hold``.
+
+Credits
+-------
+
+The top counts free egress credits per lane and class. After reset it raises ``eg*_crd_ready`` once the
+sweeps are done, and the fabric then returns one credit per free buffer. A descriptor takes a credit at
+steering (``st_credit``) when one is free and no older descriptor of its lane and class still waits for one.
+
+A descriptor steered without a credit waits in its slice until it is ready in every other respect. The slice
+then raises ``crd_want[4*lane+class]``, and the top sends a late credit on ``crd_grant`` to one wanting
+slice at a time, in turn. The slice gives it to its oldest entry of that lane and class that waits for one,
+or hands it back on ``crd_back``. A fence takes no late credit before it is released.
+
+A credit is therefore held only by an entry that is older than every uncredited entry of its lane and class,
+or by an entry that is ready, so credits cannot deadlock. The want and grant loop takes several cycles, so a
+descriptor that meets a free credit at steering never enters it, and an idle engine keeps its latency.
+
+Fences and epochs
+-----------------
+
+A fence must leave after every descriptor accepted before it, on either lane. Three mechanisms together give
+that order.
+
+At steering, a fence is steered alone in its cycle, and only once the other lane holds nothing in I1 to I3
+that was accepted before it. It puts a marker into all four steering FIFOs (``st_mark``), and carries
+``st_drained``, the slices that held nothing older at that moment, taken from the top's free-entry counts.
+At most eight fences are outstanding between steering and egress, and the ninth waits at I3.
+
+In the slices, each slice records the current arrival stamp at every marker (up to eight) and counts as its
+drain epoch the markers for which it holds no older entry in its input register, queues, windows or issue
+register. The epoch links pass the 8-bit drain epochs between neighbours as ``{forwarded, own}``, so each
+slice sees its own and its three neighbours' epochs without a loop. A fence becomes ready when every slice
+outside its ``st_drained`` has reached its marker. With at most eight outstanding, the 8-bit epochs compare
+without ambiguity, and an epoch that arrives a cycle or two late only holds a fence longer.
+
+At the merge, a fence waits at the head of its staging FIFO until all eight staging FIFOs and the decoder's
+response path have sent what they held when the fence entered its own FIFO. We take that snapshot at FIFO
+entry, not at the head, because a snapshot at the head can count a second fence in another FIFO that is
+itself waiting for the first.
+
+For example, take a lane-1 fence of stream 144 (slice 0) while slices 0 and 1 still hold older descriptors
+and slices 2 and 3 are empty. The fence is steered with slices 2 and 3 marked as drained. It becomes ready
+in slice 0 once slice 0's own older entries have issued and slice 1's drain epoch has passed the fence's
+marker, and it leaves the merge after the older descriptors already in the staging FIFOs.
+
+Merge and egress
+----------------
+
+The merge has eight staging FIFOs, one per slice and lane, each six deep, and the decoder's response path on
+lane 1. A slice issues to a lane only while ``is_room`` for that lane is set. The top holds it high while
+the FIFO has room for every issue still in flight, which is three: one in the slice's ``is_room`` register,
+one being selected and one in the issue register. The other three entries absorb the turns of the round
+robin, in which each lane takes one head a cycle.
+
+In E2 and E3 the egress table supplies the stream's 16-bit egress sequence and per-class 8-bit counts of
+consumed credits. E3 stamps the sequence into bits 31:16 and writes the row back. The SRAM returns the old
+word when a row is read on the edge it is written, so E2 and I2 keep the written row beside the read and use
+it for back-to-back descriptors of one stream. A stream is idle when its ingress sequence equals its egress
+sequence.
+
+Configuration decoder
+---------------------
+
+The decoder takes stream-255 packets out of lane 1 after I1 and handles one at a time, so lane 1 waits
+behind a packet in progress. Each context or egress table access takes one cycle from the pipeline of the
+stream's lane. Rule rows are read and written through the owning slice's ``cfg_`` port, one request at a
+time.
+
+A swap needs care, because it rewrites the context rows that steering reads. The decoder stops the lane of
+the two streams ahead of I2, waits until I2 and I3 are empty, and checks that both streams are idle. It then
+exchanges the two rule rows between the owning slices, writes only the slice field of each context row, and
+keeps the lane stopped until all four rows are written. Each stream keeps its own ingress and egress
+sequence numbers, so a busy stream can never look idle after a swap.
+
+An answer takes its lane 1 completion credit before it enters the response path. A fence waits only for
+answers already in that path, so an answer waiting for a credit never blocks a fence, and a fence never
+blocks the credit that such an answer waits for.
+
+Slice
+-----
+
+The slice contains five SRAMs, each behind a wrapper: four 128x64 class queues (``fakeregfile_128x64``) and
+a 64x28 rule table (``fakeram7_64x28``). Every input lands in a port register on the always-on branch, and
+every output leaves from a register.
+
+Queues and windows
+~~~~~~~~~~~~~~~~~~
+
+Each class queue holds up to 128 entries. The oldest ``WINDOW_DEPTH`` of them (W, planned 8, accepted 6 to
+10) sit in a flop window, and the rest are spilled into the SRAM part. A read register holds the oldest
+spilled entry, and the next is read ahead into the SRAM output, so the window can be refilled one entry a
+cycle. Throughput does not depend on W, which mainly sets the slice's size.
+
+At most one entry enters a window per cycle, because the rule table has one port. Entries refilled from an
+SRAM can be older than entries already waiting in other windows, so insertion writes both the new entry's
+row and its column of the matrix. Each window entry keeps the six rule bits of its own class (its four
+``pass`` bits, ``ro_pass`` and ``ido_pass``).
+
+Two structures cover what the windows do not see. Each queue keeps a 64-bit vector of the rule rows present
+in its SRAM part, set on write and cleared when the part empties. The slice also lists up to eight pending
+fences by stream and stamp.
+
+Matrix, wakeup and select
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The matrix spans the 4W window entries (32 at W = 8). It holds a dependency bit for every pair of entries,
+set at insertion when the younger may not pass the older under its stream's rule, and an age bit for every
+pair. Entry i is ready when all of these hold:
+
+- it is valid and holds a credit,
+- no valid entry holds a dependency bit against it,
+- no pending fence of its stream is older,
+- no queue whose SRAM part holds its rule row has an oldest spilled entry older than i of a class that i may
+  not pass (ID-based overrides are not applied there),
+- its lane has ``is_room``,
+- for a fence, every slice outside ``st_drained`` has reached its marker.
+
+Select takes the ready entry with no older ready entry and clears its valid bit in the same cycle, so a
+dependent entry issues in the cycle after its blocker. Only the valid bits close a loop through wakeup and
+select. The other terms come from registers that select does not change in the same cycle.
+
+The loop is two wide AND-OR trees with buffered fan-out between them. Its depth at SS on LVT, with scan
+flops, is estimated below from the ASAP7 Liberty tables at moderate loads (est.).
+
+=======================================  ======================  ===========
+step                                     cells                   delay (ps)
+=======================================  ======================  ===========
+valid flop, clock to Q                   SDFHx1                  75
+valid fan-out to 32 rows                 two buffer levels       80
+wakeup over 32 dependency terms          AOI22, NAND4, NOR4      130
+ready with the other terms               one NAND or NOR level   35
+ready fan-out to 32 rows                 two buffer levels       80
+select over 32 age terms                 AOI22, NAND4, NOR4      130
+grant and valid update                   two levels              70
+wire across the window logic (~40 um)                            60
+setup                                    SDFHx1                  30
+total                                                            690
+=======================================  ======================  ===========
+
+With the 5% late derate that is about 725 ps against 1,141 ps (the period less 35 ps of setup uncertainty).
+At W = 10 each tree gains a level and the fan-out grows, which adds about 100 ps. The loop should therefore
+close on LVT, and SLVT (capped at 25% of cells) stays a reserve for it.
+
+Clocking
+--------
+
+``core_clk`` is the only clock. In ``shift`` it runs at 10 ns with ``scan_en`` and ``scan_mode`` high.
+Uncertainty is 35 ps for setup and 8 ps for hold in both modes.
+
+H-tree
+~~~~~~
+
+The top's H-tree starts at the root pin, mid-south, runs up the south channel on M7 to a buffer at the die
+centre, and then on M6 to two branch buffers at the centres of the slice columns. Each branch buffer drives
+four leaves of equal length: two on M7 to the clock pins at the centres of its two slices (M5 pins), and two
+on M6 along the band to top taps. The eight taps are therefore at equal wire length, and each tap's first
+stage is the same buffer cell, so all are loaded alike. The band leaves run a detour where their tap is
+closer than 65.75 um.
+
+With the die of the floorplan below (163 x 228 um, band 35 um, slices 77.5 x 96.5 um):
+
+=======================================  ==========================  =========
+segment                                  arithmetic                  length
+=======================================  ==========================  =========
+root to die centre (M7)                  228 / 2                     114 um
+centre to column centre (M6)             163 / 2 - 77.5 / 2          42.75 um
+column centre to slice pin or tap        35 / 2 + 96.5 / 2           65.75 um
+root to every tap                                                    222.5 um
+=======================================  ==========================  =========
+
+At about 0.7 ps per um for the buffered M6 and M7 trunk (est.), root to tap takes about 155 ps at SS.
+
+Taps, region gates and always-on branches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice clock pin splits into the core's root clock gate (behind the ``toe_clock_gate`` wrapper) and a
+short always-on branch padded to the same delay. The always-on branch holds the port registers, markers,
+pending fences, drain epochs, epoch link registers and the gate's enable. The core gate opens on the next
+edge from their valid bits, or while the core is busy, in reset or in the rule sweep, and its test enable is
+``scan_en``. A descriptor that reaches a sleeping slice is therefore captured at once, the core is clocked
+when the rule read needs it, and a sleeping slice still records markers, answers configuration and forwards
+its neighbours' epochs.
+
+The four top taps serve the ingress end with its context SRAMs, the west inner band (steering), the east
+inner band (merge and decoder), and the egress end with its SRAMs. Each splits in the same way into its
+region's gate and an always-on branch, which holds the ingress valid capture, the credit counters, the gate
+enables and the reset synchroniser. When the engine is idle every region gate and slice gate is closed, and
+only the H-tree, the always-on branches and leakage remain, against the 15% idle target at TT.
+
+Below the taps, the top's trees are padded to the slice's own insertion delay, which is read from the slice
+abstract.
+
+Clock budgets
+~~~~~~~~~~~~~
+
+=================================  ==============  ============================================================
+budget                             target          how it is met
+=================================  ==============  ============================================================
+tap spread at SS                   15 ps           equal leaf lengths and loads at all eight taps
+root to any flop                   600 ps          about 155 ps to the taps and 300 ps below (est.), about 455 ps
+flop skew across the hierarchy     100 ps          15 ps at the taps leaves 85 ps for both levels' lower trees
+SRAM input hold                    50 ps (views)   SRAM clock pins hang early on their trees, not on delay buffers
+cross-tap hold, OCV at FF          about 20 ps     padded inside the slices through their minimum port delays
+hold buffers                       under 8%        at each level, see Port budgets
+=================================  ==============  ============================================================
+
+The SRAM views ask for 50 ps of hold on every input (est., typical view), while a flop's clock to Q at FF is
+about 30 ps. Were the SRAM clock balanced with the flops feeding it, each of the roughly 80 inputs of a
+128x64 SRAM would need a hold buffer. We leave the SRAM clock pins early on their trees instead. That
+shortens the SRAM's input paths by the same amount and lengthens its output paths, which carry the 218 ps
+read (est., typical view).
+
+Paths that launch and capture on different taps (every top-to-slice port and the epoch links) see OCV on the
+tree below the last shared buffer. That unshared part is about 200 ps at FF (est.), so the 5% early and late
+derates give about 0.05 x 200 + 0.05 x 200 = 20 ps of hold pessimism, on top of the 8 ps of hold
+uncertainty.
+
+Reset and sweeps
+----------------
+
+``core_rst_n`` is synchronised by the two flops of ``toe_reset_sync`` on the top's always-on branch, and
+only those two flops see the pin. Every other flop, the slices included, is reset synchronously from their
+output, so every flop but the two can be scanned. In ``scan_mode`` the reset comes from the pin. The
+synchronised reset reaches each slice on its ``core_rst_n`` port and is timed there like any other slice
+input.
+
+Reset drops every descriptor in flight, clears the credit counts, and lowers ``ig*_ready`` and
+``eg*_crd_ready``. Once it is released, the top clears its four tables (128 cycles, with each context row
+set to slice s[1:0]) and each slice sets its 64 rule rows to strict, raising ``cfg_ready`` when done. Both
+ready outputs rise only when every sweep is done. The gates stay open during reset and the sweeps.
+
+Scan
+----
+
+The engine has full scan and clock gating throughout. Each slice has 8 chains and the top 6, stitched by the
+flow after global placement and ordered by tap, so that few shift paths cross between taps. Scan ports are
+declared in the RTL.
+
+=============  =========================  ==============================
+chains         engine ``scan_in/out``     slice ``scan_in/out``
+=============  =========================  ==============================
+top            5:0                        (none)
+``u_slice0``   13:6                       7:0
+``u_slice1``   21:14                      7:0
+``u_slice2``   29:22                      7:0
+``u_slice3``   37:30                      7:0
+=============  =========================  ==============================
+
+With about 4,800 flops at each level (est., below), a slice chain holds about 600 flops and a top chain
+about 800, so a load at 100 MHz takes about 8 us.
+
+Floorplan
+---------
+
+The four slices sit in a 2x2 grid, and the top's logic and SRAMs sit in the central cross: a horizontal band
+between the slice rows and a plain 8 um channel between the slice columns. Ingress is on the west edge with
+the context SRAMs, and egress on the east edge with the egress SRAMs.
+
+::
+
+    +------------------+--+------------------+
+    |  u_slice0 (R0)   |ch|  u_slice1 (MY)   |
+    +------------------+--+------------------+
+    | ctx  ingress  steer  merge  egress  egr |  band, 35 um
+    +------------------+--+------------------+
+    |  u_slice2 (MX)   |ch|  u_slice3 (R180) |
+    +------------------+--+------------------+
+      ig* west       core_clk mid-south    eg* east
+
+Cell area
+~~~~~~~~~
+
+The cell counts of 27,000 per slice and 13,000 at the top are estimates. We turn them into area with two
+ASAP7 assumptions (est.):
+
+- about 4,800 scan flops at each level, at the area of SDFHx1 (1.35 x 0.27 = 0.3645 um2). In a slice the
+  windows (32 entries of about 72 bits) and the matrix (about 1,500 bits) take most of them, and at the top
+  the eight staging FIFOs take about half.
+- every other cell at five placement sites on average (5 x 0.054 x 0.27 = 0.0729 um2), between a NAND2xp5
+  (0.058 um2) and an AOI22xp5 (0.087 um2).
+
+==============  ====================  ===================  ==============
+level           flops                 other cells          cell area
+==============  ====================  ===================  ==============
+slice           4,800 x 0.3645        22,200 x 0.0729      3,368 um2
+top             4,800 x 0.3645        8,200 x 0.0729       2,347 um2
+==============  ====================  ===================  ==============
+
+The SRAMs are 8.36 x 33.6 um (280.9 um2) for a 128x64 and 14.63 x 6.0 um (87.8 um2) for the 64x28.
+
+Slice size
+~~~~~~~~~~
+
+At the starting utilization of 54%, the slice needs its cells over 0.54 plus its five SRAMs:
+
+    3,368 / 0.54 + 4 x 280.9 + 87.8 = 6,237 + 1,211 = 7,448 um2
+
+The slice's width w and height h then follow from the die. Two slices and the 8 um channel make the die
+width, two slices and the 35 um band its height, and the outline is 1.4:1, so
+
+    2h + 35 = 1.4 (2w + 8), or h = 1.4 w - 11.9
+
+With w h = 7,448 um2 this gives 1.4 w^2 - 11.9 w - 7,448 = 0, so w = 77.3 um and h = 96.3 um. We round up
+to 77.5 x 96.5 um (7,479 um2), where the slice starts at 3,368 / (7,479 - 1,211) = 53.7%.
+
+Inside a slice in R0 the four queue SRAMs stand upright along the north edge, in two mirrored pairs whose
+pins face a shared channel that leads south to the window logic. The pairs take about 45 um of the 77.5 um
+edge with a 6 um pin channel each (est.). The rule table sits by the enqueue logic near the south edge,
+which carries the steer, issue, credit, configuration and vertical epoch ports, with the data ports toward
+the inner corner. The east edge carries the horizontal epoch link. The other slices are mirrored (MY, MX) or
+turned (R180) so that their port edges face the band and the channel.
+
+Band and die
+~~~~~~~~~~~~
+
+The die comes to 2 x 77.5 + 8 = 163 um wide and 2 x 96.5 + 35 = 228 um tall (228 / 163 = 1.40).
+
+At 55% the top would need a band of
+
+    (2,347 / 0.55 + 4 x 280.9) / 163 = (4,268 + 1,124) / 163 = 33.1 um
+
+ASAP7, like any FinFET process, allows no SRAM turned by 90 degrees, so the band must hold an upright
+33.6 um SRAM with a keep-out of 0.7 um above and below, and it is set at 35 um. The two context SRAMs stand
+side by side at the west end and the two egress SRAMs at the east end. Because the SRAM height, not the cell
+area, sets the band, the top starts below its 55% target (est.):
+
+    2,347 / (163 x 35 - 1,124) = 2,347 / 4,581 = 51%
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+Slices route on M1 to M5, supply included. Their pins are on M5 on the north and south edges and on M4 on
+the east and west edges, and the clock pin is on M5 at the slice centre. The top routes signals on M1 to M7,
+its H-tree trunks run on M6 and M7 over the slices, and M8 and M9 carry power. The ingress pins (132) sit on
+M4 on the west edge within the band's 35 um, the egress pins (138) on the east edge. At four M4 tracks
+(0.192 um) per pin they take about 26 um each. ``core_clk``, ``core_rst_n`` and the scan ports sit at the
+south end of the channel.
+
+Port budgets
+------------
+
+Sign-off counts every port budget from the mean clock arrival at the registers behind the port
+(``at_mean_arrival`` in the SDCs), so the insertion delay of about 455 ps is not part of any port budget.
+Only the spread of the port registers about that mean, and OCV, fall on the port paths.
+
+Top ports
+~~~~~~~~~
+
+The ingress input delay is 45% of the period and the egress output delay 50%.
+
+=========  ============================  ===================================================
+ports      outside the engine            inside, less 35 ps setup uncertainty
+=========  ============================  ===================================================
+ingress    0.45 x 1,176 = 529 ps         1,176 - 529 - 35 = 612 ps from pin to register
+egress     0.50 x 1,176 = 588 ps         1,176 - 588 - 35 = 553 ps from register to pin
+=========  ============================  ===================================================
+
+The input registers (I1 and the skid buffer on the west edge, the credit return capture on the east edge)
+and the egress output registers sit next to their pins, so both paths are a few gates and a short wire. The
+minimum delays are zero, so hold at the ingress needs only the spread of those registers about their mean
+and the 8 ps of uncertainty.
+
+Slice ports
+~~~~~~~~~~~
+
+Every slice port is registered on both sides, so each crossing is one register in the top or a neighbour
+slice, a band wire, and one register in the slice. The slice SDCs give every data port the same budget:
+
+=========  ==========  ==========
+delay      inputs      outputs
+=========  ==========  ==========
+maximum    700 ps      700 ps
+minimum    -20 ps      -20 ps
+=========  ==========  ==========
+
+For setup, the outside part of 700 ps covers the top register and the wire to the slice pin. The slice keeps
+1,176 - 700 - 35 = 441 ps from pin to register, or from register to pin. At SS (est.):
+
+=======================================================  ===========
+outside path, top register to slice pin                  delay (ps)
+=======================================================  ===========
+tap spread                                               15
+OCV on the unshared tree, about 5% of 400 ps each side   40
+clock to Q (SDFHx1)                                      75
+longest band wire, about 100 um at about 2 ps per um     200
+total, against 700                                       330
+=======================================================  ===========
+
+The longest route is about 100 um, for example from the east end of the band to the inner-corner pins of a
+west slice. Inside the slice a port needs an input buffer, a short wire and setup, about 70 ps, or clock to
+Q and an output buffer, about 115 ps, against 441 ps. We give the outside the larger share because the long
+routes, the tap spread and the OCV all fall there. An epoch link, slice to slice, uses both slice shares,
+about 115 + 70 ps, plus the link wire across the 8 um channel or the 35 um band, well within the period.
+
+For hold, the minimum of -20 ps covers the cross-tap OCV at FF (about 20 ps, see Clock budgets) with no
+credit taken for the top register's clock to Q or the wire. The 8 ps of hold uncertainty is set on the clock
+in the SDC, so it is not repeated in the minimum. The slice meets this on its own, with hold buffers on the
+pin-to-register side of each input, so the hold margin of every port bit is padded inside the slices.
+Outputs mostly need nothing, because clock to Q at FF (about 30 ps) already covers 20 + 8 ps. With about 134
+input bits per slice and one or two HB1xp67 each, that is under 1% of the slice's cell area (est.), and the
+top keeps its hold buffers for its own tap-to-tap paths and scan.
+
+What the slice budgets cannot see is the mean offset between a top port register and the slice's registers:
+the tap spread and any mismatch between the top's padded trees and the slice's insertion. That shows in the
+flat timing of the first placed top with a built tree, and any hold it leaves is padded on the top's side of
+the port wire and counted in the top's hold-buffer share.
+
+Power grid and IR drop
+----------------------
+
+The slice grid has M1 and M2 rails and M5 straps, with its supply pins on M5. The top has an M8 and M9 mesh,
+fed at an assumed 50 um bump pitch with each bump's pad footprint, and via stacks down to the slices' M5
+pins and to the band's own rails and straps.
+
+The static IR limit of 3% is shared between the levels, since a cell in a slice sees the top's drop to its
+M5 pin plus the slice's own drop. The slice gets 1.0% and the top 2.0%, which is 7 mV and 14 mV at the
+typical corner's 0.7 V. The top takes the larger share because its mesh carries the whole engine's current
+from the bumps down through M5, while a slice spreads its own current over a short grid fed at many M5 pins.
+
+SRAM power for IR is 1.4 mW for a 128x64 and 0.5 mW for the 64x28 at 850 MHz (est.), so a slice's SRAMs draw
+4 x 1.4 + 0.5 = 6.1 mW and the top's 5.6 mW, about 30 mW for the engine. Standard-cell power comes from the
+workload run.
+
+LVT is the default threshold. SLVT is used only where the select loop needs it.
+
+Verification
+------------
+
+A reference model of the ordering rules comes before the RTL. Two Murphi models check the ordering protocol,
+run by ``make model``: one of the messages between the top and two slices (two streams, two fences, a
+configuration packet and one credit with late grants), and one of the slice pipeline cycle by cycle (window
+of two, spill with its row vector, pending fences, select, credit at steering and late grants). Neither
+model has been run yet, so no finding is recorded.
+
+The testbench is written from the Kastelruth-TOE interface by someone other than the RTL's author. Its runs
+are listed below. The workload run gives the throughput figures and the activity for power.
+
+=========  ==========================================================================================
+run        content
+=========  ==========================================================================================
+workload   each lane's streams spread evenly over the slices, no rule blocks, prompt credits
+random     uniformly random slices, throughput printed for information only
+rules      rows written and read back, ro and ido overrides with scarce credits, rows rewritten in traffic
+fences     idle slices, a backlog on the other lane, more than eight fences, two fences back to back,
+           a fence deep in a spilled queue, random fences in mixed traffic
+config     every slice asleep, reads and writes, bad packets, swaps with and without racing traffic,
+           refused swaps
+credits    one, two and four buffers per class, an answer and a fence sharing one lane 1 credit
+chain      one busy slice issuing every cycle, a chain of twelve dependent entries behind a fence
+latency    first descriptor to each sleeping slice, fences and single free credits in an idle engine
+reset      reset in mid-traffic and during a swap, fewer buffers after reset, first access after reset
+idle       clock running with no traffic, for idle power
+=========  ==========================================================================================
+
+The design review table in the Kastelruth-TOE design review maps every review finding to one of these
+runs or to a flow run. None of them has been run on the engine's RTL yet.

@@ -1,0 +1,186 @@
+// Egress credits per lane and class, on the always-on clock. Returns from the fabric are counted once
+// eg*_crd_ready is high. A descriptor takes a credit at steering only when one is free and no older
+// descriptor of its lane and class still waits for one; otherwise it waits in its slice, and we send late
+// credits on crd_grant to the wanting slices in turn. The decoder takes lane 1 completion credits for answers.
+module toe_credit #(
+    parameter int GRANT_GAP = 5
+) (
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic              open,
+
+    input  logic [1:0]        return_valid,
+    input  logic [1:0][1:0]   return_class,
+    output logic [1:0]        return_ready,
+
+    input  logic [1:0]        steer_valid,
+    input  logic [1:0][1:0]   steer_class,
+    output logic [1:0][3:0]   available,
+
+    input  logic [3:0][7:0]   crd_want,
+    output logic [3:0][7:0]   crd_grant,
+    input  logic [3:0][7:0]   crd_back,
+
+    input  logic              credit_request,
+    output logic              credit_given
+);
+
+    // Queue index 4*lane+class. The decoder's answers are lane 1 completions.
+    localparam int ANSWER_QUEUE = 6;
+
+    // The fabric holds at most 255 buffers per lane and class, so 8 bits of free credits never wrap. Every
+    // descriptor that waits for a credit sits in a slice queue (four slices of 128 entries per class), so
+    // the waiting count reaches at most 512 and takes 10 bits.
+    logic [7:0][7:0]       free_credits;
+    logic [7:0][9:0]       waiting;
+
+    logic [1:0]            returned;
+    logic [1:0][1:0]       returned_class;
+    logic [7:0]            want [4];
+    logic [7:0]            back [4];
+    logic [7:0]            grant [4];
+    logic [2:0]            gap [4][8];
+    logic [7:0][1:0]       pointer;
+
+    logic [7:0]            request [4];
+    logic [7:0]            available_flat;
+    logic [7:0]            grant_now;
+    logic [7:0][1:0]       chosen;
+    logic                  answer_now;
+    logic [7:0][1:0]       given_now;
+    logic [7:0]            take_now;
+    logic [7:0]            miss_now;
+    logic [7:0][2:0]       backs_now;
+    logic [7:0]            return_now;
+
+    // Captured slice and fabric inputs
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            return_ready <= 2'd0;
+            returned <= 2'd0;
+        end else begin
+            return_ready <= {2{open}};
+            returned <= return_valid & return_ready;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 4; k++) begin
+            if (!rst_n) begin
+                want[k] <= 8'd0;
+                back[k] <= 8'd0;
+            end else begin
+                want[k] <= crd_want[k];
+                back[k] <= crd_back[k];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        returned_class <= return_class;
+    end
+
+    // Late grants, round robin over the slices of each queue. A grant loaded at edge g reaches the slice's port
+    // register at g+1, its crd_want register shows the result at g+3 and our copy at g+4. Until then the old
+    // want would draw a second grant that only comes back on crd_back, so we leave that slice out for
+    // GRANT_GAP cycles, which is four plus one edge of margin.
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            for (int queue = 0; queue < 8; queue++) begin
+                request[k][queue] = want[k][queue] & (gap[k][queue] == 3'd0);
+            end
+        end
+    end
+
+    always_comb begin
+        logic [1:0] slice;
+        for (int queue = 0; queue < 8; queue++) begin
+            grant_now[queue] = 1'b0;
+            chosen[queue] = pointer[queue];
+            for (int offset = 3; offset >= 0; offset--) begin
+                slice = pointer[queue] + 2'(offset);
+                if (request[slice][queue]) begin
+                    grant_now[queue] = (free_credits[queue] != 8'd0) & (waiting[queue] != 10'd0);
+                    chosen[queue] = slice;
+                end
+            end
+        end
+    end
+
+    // Credits handed out this cycle: late grant first, then the decoder, then steering
+    always_comb begin
+        answer_now = credit_request & (free_credits[ANSWER_QUEUE] > {7'd0, grant_now[ANSWER_QUEUE]});
+        for (int queue = 0; queue < 8; queue++) begin
+            given_now[queue] = {1'b0, grant_now[queue]};
+            if (queue == ANSWER_QUEUE) begin
+                given_now[queue] = given_now[queue] + {1'b0, answer_now};
+            end
+            available_flat[queue] = (waiting[queue] == 10'd0) & (free_credits[queue] > {6'd0, given_now[queue]});
+        end
+    end
+
+    assign available = available_flat;
+
+    assign credit_given = answer_now;
+
+    always_comb begin
+        for (int queue = 0; queue < 8; queue++) begin
+            take_now[queue] = 1'b0;
+            miss_now[queue] = 1'b0;
+            if (steer_valid[queue / 4] && (steer_class[queue / 4] == 2'(queue % 4))) begin
+                take_now[queue] = available_flat[queue];
+                miss_now[queue] = !available_flat[queue];
+            end
+            return_now[queue] = returned[queue / 4] & (returned_class[queue / 4] == 2'(queue % 4));
+            backs_now[queue] = 3'd0;
+            for (int k = 0; k < 4; k++) begin
+                backs_now[queue] = backs_now[queue] + {2'd0, back[k][queue]};
+            end
+        end
+    end
+
+    // Counts
+    always_ff @(posedge clk) begin
+        for (int queue = 0; queue < 8; queue++) begin
+            if (!rst_n) begin
+                free_credits[queue] <= 8'd0;
+                waiting[queue] <= 10'd0;
+            end else begin
+                free_credits[queue] <= free_credits[queue] + {7'd0, return_now[queue]} + {5'd0, backs_now[queue]}
+                                       - {6'd0, given_now[queue]} - {7'd0, take_now[queue]};
+                waiting[queue] <= waiting[queue] + {9'd0, miss_now[queue]} + {7'd0, backs_now[queue]}
+                                  - {9'd0, grant_now[queue]};
+            end
+        end
+    end
+
+    // Grant register, pointers and gaps
+    always_ff @(posedge clk) begin
+        for (int queue = 0; queue < 8; queue++) begin
+            if (!rst_n) begin
+                pointer[queue] <= 2'd0;
+            end else if (grant_now[queue]) begin
+                pointer[queue] <= chosen[queue] + 2'd1;
+            end
+            for (int k = 0; k < 4; k++) begin
+                if (!rst_n) begin
+                    grant[k][queue] <= 1'b0;
+                    gap[k][queue] <= 3'd0;
+                end else if (grant_now[queue] && (chosen[queue] == 2'(k))) begin
+                    grant[k][queue] <= 1'b1;
+                    gap[k][queue] <= 3'(GRANT_GAP);
+                end else begin
+                    grant[k][queue] <= 1'b0;
+                    if (gap[k][queue] != 3'd0) begin
+                        gap[k][queue] <= gap[k][queue] - 3'd1;
+                    end
+                end
+            end
+        end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : gen_grant
+        assign crd_grant[k] = grant[k];
+    end
+
+endmodule
