@@ -1,0 +1,125 @@
+# Floorplan helpers for both levels (um unless a name says dbu)
+
+proc dbu {value} {
+  set block [ord::get_db_block]
+  return [expr {round($value * [$block getDbUnitsPerMicron])}]
+}
+
+proc microns {value} {
+  set block [ord::get_db_block]
+  return [expr {double($value) / [$block getDbUnitsPerMicron]}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+# Hardened blocks and SRAMs, by master name pattern
+proc block_insts {{pattern *}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match $pattern [$master getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_inst_names $found]
+}
+
+proc compare_inst_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+proc master_size {master} {
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+# Standard-cell area, with every flop that the scan swap will replace counted at
+# its scan twin's area, so the core is sized for the netlist that gets placed.
+proc placeable_cell_area {} {
+  set db [ord::get_db]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+      set master [$db findMaster $twin]
+    }
+    lassign [master_size $master] width height
+    set area [expr {$area + $width * $height}]
+  }
+  return $area
+}
+
+# Area of the union of boxes {x0 y0 x1 y1}, clipped to a window
+proc union_area {boxes window} {
+  lassign $window wx0 wy0 wx1 wy1
+  set xs [list $wx0 $wx1]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend xs [expr {max($wx0, min($wx1, $x0))}] [expr {max($wx0, min($wx1, $x1))}]
+  }
+  set xs [lsort -real -unique $xs]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set left [lindex $xs $i]
+    set right [lindex $xs [expr {$i + 1}]]
+    set spans {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x0 <= $left && $x1 >= $right} {
+        lappend spans [list [expr {max($wy0, $y0)}] [expr {min($wy1, $y1)}]]
+      }
+    }
+    set covered 0.0
+    set reach -1e9
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span low high
+      set low [expr {max($low, $reach)}]
+      if {$high > $low} {
+        set covered [expr {$covered + $high - $low}]
+        set reach $high
+      }
+    }
+    set area [expr {$area + $covered * ($right - $left)}]
+  }
+  return $area
+}
+
+proc grow_box {box x y} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 + $x}] [expr {$y1 + $y}]]
+}
+
+proc inst_box {inst} {
+  set box [$inst getBBox]
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc core_box {} {
+  set rect [[ord::get_db_block] getCoreArea]
+  return [list [microns [$rect xMin]] [microns [$rect yMin]] [microns [$rect xMax]] [microns [$rect yMax]]]
+}
+
+proc die_box {} {
+  set rect [[ord::get_db_block] getDieArea]
+  return [list [microns [$rect xMin]] [microns [$rect yMin]] [microns [$rect xMax]] [microns [$rect yMax]]]
+}
+
+# Places a macro with its lower-left corner at x y (um) after orientation, snapped
+# to the placement grid, and fixes it.
+proc place_block {inst x y orient} {
+  set x [snap_down $x $::toe::site_width]
+  set y [snap_down $y $::toe::row_height]
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  puts "Placed [$inst getName] at $x $y $orient"
+}

@@ -1,0 +1,24 @@
+# toe_slice settings for every hook
+
+namespace eval toe {
+  variable site_width 0.054
+  variable row_height 0.270
+  variable utilization 0.54
+  # Height over width, chosen so that two slices over two and the top's band
+  # make a 1.4:1 die (see the top's size.tcl)
+  variable aspect 1.26
+  variable core_margin 1.08
+  variable halo_x 4.0
+  variable halo_y 2.0
+  variable queue_sram fakeregfile_128x64
+  variable rule_sram fakeram7_64x28
+  variable chains 8
+  variable scan_strip 5.4
+  variable lockup_cell DLLx1_ASAP7_75t_L
+  variable pin_layer M5
+}
+
+foreach library {floorplan pins scan} {
+  source $::env(TOE_ROOT)/flow/lib/$library.tcl
+}
+source $::env(TOE_ROOT)/flow/toe_slice/floorplan.tcl

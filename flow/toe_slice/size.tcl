@@ -1,0 +1,20 @@
+# Core size from the synthesized cell area at the starting utilization. The free
+# area is the core less the SRAMs and their keep-outs.
+source $::env(TOE_ROOT)/flow/toe_slice/setup.tcl
+
+set cell_area [placeable_cell_area]
+set free_area [expr {$cell_area / $::toe::utilization}]
+set core_area $free_area
+for {set pass 0} {$pass < 6} {incr pass} {
+  set width [snap_up [expr {sqrt($core_area / $::toe::aspect)}] $::toe::site_width]
+  set height [snap_up [expr {$width * $::toe::aspect}] $::toe::row_height]
+  set core [list 0 0 $width $height]
+  set keepout [union_area [plan_keepouts [macro_plan $core]] $core]
+  set core_area [expr {$free_area + $keepout}]
+}
+
+set margin $::toe::core_margin
+set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
+puts [format "Slice size: cells %.1f um2, free %.1f um2, keep-outs %.1f um2, core %.3f x %.3f um" \
+  $cell_area $free_area $keepout $width $height]

@@ -1,0 +1,8 @@
+# After the tree: port delays follow the built tree, so the constraints are read
+# again before timing repair
+source $::env(TOE_ROOT)/flow/toe_top/setup.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(TOE_FLOW_SDC)
+repair_timing_helper
+detailed_placement

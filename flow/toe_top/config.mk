@@ -1,0 +1,64 @@
+# toe_top: ORFS settings by stage
+
+TOE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_DIR := $(TOE_ROOT)/flow/toe_top
+SLICE_VIEWS := $(TOE_ROOT)/build/flow/toe_slice/abstract
+export TOE_ROOT
+export TOE_LEVEL = toe_top
+
+export PLATFORM = asap7
+export DESIGN_NAME = toe_top
+export DESIGN_NICKNAME = toe_top
+
+# Synthesis, with the slice as a hardened block. Its RTL is left out and its
+# Liberty view defines it, because a black box elaborated from the RTL keeps
+# its parameters, which OpenROAD's netlist reader refuses.
+export VERILOG_FILES = $(addprefix $(TOE_ROOT)/,$(filter-out rtl/slice/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOE_ROOT)/design.json)))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+export SDC_FILE = $(LEVEL_DIR)/flow.sdc
+export TOE_FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# Views of the SRAMs and of the placed slice (estimates until the routed slice's views exist)
+# The 64x28 views are read because the SRAM wrappers are read, though only the
+# slices hold that SRAM
+SRAM_NAMES = fakeregfile_128x64 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) $(SLICE_VIEWS)/toe_slice.lef
+SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SLICE_VIEWS)/toe_slice_slow.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/toe_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/toe_slice_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/size.tcl
+export POST_FLOORPLAN_TCL = $(TOE_ROOT)/flow/hooks/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 4 2
+export MACRO_ROWS_HALO_X = 4
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOE_ROOT)/flow/hooks/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PLACE_DENSITY = 0.62
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+
+export SKIP_REPORT_METRICS = 1

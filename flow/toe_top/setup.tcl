@@ -1,0 +1,25 @@
+# toe_top settings for every hook
+
+namespace eval toe {
+  variable site_width 0.054
+  variable row_height 0.270
+  variable utilization 0.55
+  variable core_margin 1.08
+  variable halo_x 4.0
+  variable halo_y 2.0
+  # Exactly two keep-outs, so the channel between slice columns holds no rows
+  variable channel 8.0
+  # Shortest row between two SRAM keep-outs that still gets tap cells
+  variable shortest_row 15.0
+  variable slice toe_slice
+  variable table_sram fakeregfile_128x64
+  variable chains 6
+  variable scan_strip 5.4
+  variable lockup_cell DLLx1_ASAP7_75t_L
+  variable pin_layer M5
+}
+
+foreach library {floorplan pins scan} {
+  source $::env(TOE_ROOT)/flow/lib/$library.tcl
+}
+source $::env(TOE_ROOT)/flow/toe_top/floorplan.tcl
