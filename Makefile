@@ -8,7 +8,7 @@ LEVELS := toe_slice toe_top
 ci:
 	@passed=0; failed=0; \
 	for level in $(LEVELS); do \
-	    if signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/ci_$$level; then \
+	    if signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff/ci_$$level; then \
 	        passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "signoff runs without an unlisted failure:"; \
@@ -20,9 +20,11 @@ ci:
 # line. DFFHQx4 has no scan twin, and RVT is read only for the clock gate.
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 8
+FLOW_BUILD ?= build/flow
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L *_ASAP7_75t_R
 orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	WORK_HOME=$(CURDIR)/build/flow/$(1) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	SLICE_VIEWS=$(CURDIR)/$(FLOW_BUILD)/toe_slice/abstract
 
 FLOW_STAGES := synth floorplan place
 FLOW_TARGETS := $(foreach stage,$(FLOW_STAGES) report check-floorplan,$(addprefix $(stage)-,$(LEVELS)))
@@ -42,7 +44,7 @@ $(addprefix place-,$(LEVELS)): place-%: floorplan-%
 synth-toe_top: abstract-toe_slice
 
 abstract-toe_slice:
-	test -f build/flow/toe_slice/results/asap7/toe_slice/base/3_place.odb || $(MAKE) place-toe_slice
+	test -f $(FLOW_BUILD)/toe_slice/results/asap7/toe_slice/base/3_place.odb || $(MAKE) place-toe_slice
 	$(call orfs,toe_slice) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/toe_slice/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_slow
 	$(call orfs,toe_slice) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/toe_slice/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_fast
 
@@ -51,7 +53,7 @@ $(addprefix report-,$(LEVELS)): report-%:
 
 # Holds the placed database and the flow's settings to the floorplan and scan targets
 $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%:
-	TOE_LEVEL=$* TOE_ODB=build/flow/$*/results/asap7/$*/base/3_place.odb \
+	TOE_LEVEL=$* TOE_ODB=$(FLOW_BUILD)/$*/results/asap7/$*/base/3_place.odb \
 	    openroad -exit -no_splash -threads 1 flow/check_floorplan.tcl
 
 # Murphi models of the ordering protocol, run outside CI

@@ -71,6 +71,8 @@ module toe_tb;
     logic [7:0] watch_stream;
     longint watch_cycles[$];
     logic [15:0] handle_count;
+    logic latency_watch;
+    entry_t free_watch[$];
 
     // Reset and ready tracking
     int reset_low_edges;
@@ -128,6 +130,18 @@ module toe_tb;
         rise_reported = 1'b0;
     endfunction
 
+    // With lane 0 flowing, a descriptor accepted two cycles before a swap packet has passed the context read
+    // by the time the swap looks, so it makes the stream busy until it leaves.
+    function automatic logic settled_in_flight(logic [7:0] a, logic [7:0] b);
+        foreach (pending[a][i])
+            if (cycle_count - pending[a][i].cycle >= 2)
+                return 1'b1;
+        foreach (pending[b][i])
+            if (cycle_count - pending[b][i].cycle >= 2)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
     // Configuration packet accepted: record what it must do
     function automatic void accept_config(logic [63:0] d, int refusal);
         logic [3:0] opcode;
@@ -151,9 +165,9 @@ module toe_tb;
             4'd1:
                 c.data = rule_answer(current_rule(a));
             4'd2: begin
-                if (a == b || a[7:2] != b[7:2])
+                if (a == b || a[7:2] != b[7:2] || a == 8'd255 || b == 8'd255)
                     c.status = 3'd3;
-                else if (refusal != 0) begin
+                else if (refusal == 1 || (refusal == 2 && settled_in_flight(a, b))) begin
                     c.kind = REFUSED_SWAP;
                     c.status = 3'd2;
                     if (pending[a].size() == 0 && pending[b].size() == 0)
@@ -170,6 +184,33 @@ module toe_tb;
                 c.status = 3'd1;
         endcase
         config_queue.push_back(c);
+    endfunction
+
+    // Descriptor that no rule, fence or credit holds back, in an otherwise quiet engine
+    function automatic logic unblocked(int lane, logic [7:0] s, logic [63:0] y);
+        int waiting;
+        int total;
+        waiting = 0;
+        total = 0;
+        for (int t = 0; t < 255; t++)
+            foreach (pending[t][i]) begin
+                total++;
+                if (t[7] == lane[0] && pending[t][i].desc[55:54] == y[55:54])
+                    waiting++;
+            end
+        if (is_fence(y) || withhold[lane][y[55:54]] || credits[lane][y[55:54]] - waiting < 2)
+            return 1'b0;
+        foreach (pending[s][i]) begin
+            logic [63:0] x;
+            x = pending[s][i].desc;
+            if (!may_pass(current_rule(s), y, x))
+                return 1'b0;
+
+            // ID-based passing is not promised against a spilled queue
+            if (!may_pass(current_rule(s) & ~28'h0f00000, y, x) && total > 5)
+                return 1'b0;
+        end
+        return 1'b1;
     endfunction
 
     function automatic void accept(int lane, item_t item);
@@ -190,6 +231,8 @@ module toe_tb;
         e.order = order_count++;
         e.cycle = cycle_count;
         e.version = rule_history[s].size() - 1;
+        if (latency_watch && unblocked(lane, s, e.desc))
+            free_watch.push_back(e);
         pending[s].push_back(e);
         ingress_count[s]++;
         accepted_total++;
@@ -260,6 +303,11 @@ module toe_tb;
                 return;
             end
             c = config_queue.pop_front();
+            if ((c.kind == SILENT_SWAP || c.kind == OPTIONAL_SWAP) && d[50:48] != 3'd0 && d[50:48] != 3'd2) begin
+                fail($sformatf("swap of streams %0d and %0d answered with status %0d, expected none or 2",
+                               c.packet[39:32], c.packet[7:0], d[50:48]));
+                return;
+            end
             if (c.kind == SILENT_SWAP)
                 apply_swap(c.packet);
             else if (c.kind == OPTIONAL_SWAP) begin
@@ -334,6 +382,12 @@ module toe_tb;
                 foreach (pending[t][i])
                     if (pending[t][i].order < e.order)
                         fail($sformatf("fence %h left no later than older %h", d, pending[t][i].desc));
+
+        foreach (free_watch[i])
+            if (free_watch[i].order == e.order) begin
+                free_watch.delete(i);
+                break;
+            end
 
         latency_count++;
         if (int'(cycle_count - e.cycle) > latency_max)
@@ -435,6 +489,14 @@ module toe_tb;
             credit_delay_valid[l] = credit_valid[l] && credit_ready[l];
             credit_delay_class[l] = credit_class[l];
         end
+
+        // Unblocked descriptors leave within the latency bound
+        foreach (free_watch[i])
+            if (cycle_count - free_watch[i].cycle > 14) begin
+                fail($sformatf("unblocked descriptor %h still waiting 14 cycles after acceptance", free_watch[i].desc));
+                free_watch.delete(i);
+                break;
+            end
 
         // An idle engine is ready on both lanes
         if (engine_ready && cycle_count - last_activity >= 32 && !(ig0_ready && ig1_ready) && engine_empty())
@@ -586,8 +648,8 @@ module toe_tb;
     endfunction
 
     // Swap and a context read that tells whether it happened
-    function automatic void send_swap(logic [7:0] a, logic [7:0] b, logic must_refuse);
-        send_queue[1].push_back(item_t'{config_packet(4'd2, a, '0, b, 2'd0), int'(must_refuse)});
+    function automatic void send_swap(logic [7:0] a, logic [7:0] b, int refusal);
+        send_queue[1].push_back(item_t'{config_packet(4'd2, a, '0, b, 2'd0), refusal});
         send_config(4'd3, a, '0, 8'd0, 2'd0);
     endfunction
 
@@ -660,13 +722,19 @@ module toe_tb;
     // Tests
     task automatic run_workload(logic spread);
         wait_credits_settled();
-        open_window(200, 1000);
-        for (int l = 0; l < 2; l++)
-            if (spread)
-                fill_spread(l, 2400, 32);
-            else
+        if (spread) begin
+            // Steady state starts once the staging FIFOs hold the backlog that absorbs the worst steering collision,
+            // which took up to 4700 cycles over 400 seeds, so we measure cycles 6000 to 10000.
+            open_window(6000, 10000);
+            for (int l = 0; l < 2; l++)
+                fill_spread(l, 10100, 32);
+        end
+        else begin
+            open_window(200, 1000);
+            for (int l = 0; l < 2; l++)
                 fill_random(l, 2400, 127, 1'b1);
-        wait_drained(4000, "workload");
+        end
+        wait_drained(12000, "workload");
         if (spread) begin
             $display("FIGURE ingress_x1000 %0d", rate(window_accepted));
             $display("FIGURE egress_x1000 %0d", rate(window_sent));
@@ -728,6 +796,33 @@ module toe_tb;
         wait_cycles(80);
         withhold[1][2] = 1'b0;
         wait_drained(3000, "rule changes");
+
+        // One class held on slice 0 while younger descriptors that may pass it arrive, three cycles apart
+        for (int round = 0; round < 20; round++) begin
+            int lane;
+            int blocked;
+            lane = round / 10;
+            blocked = round % 4;
+            for (int k = 0; k < 4; k++)
+                send_config(4'd0, {lane[0], 7'(4 * k)}, 28'($urandom), 8'd0, 2'd0);
+            drain_credits(lane, blocked, 0);
+            wait_cycles(20);
+            latency_watch = 1'b1;
+            for (int i = 0; i < 3 + round % 6; i++)
+                send_desc(make_desc({lane[0], 5'($urandom % 4), 2'd0}, 2'(blocked), 1'($urandom), 1'($urandom),
+                                    i == 1 && round % 3 == 0, 16'($urandom % 2)));
+            wait_cycles(12);
+            for (int i = 0; i < 16; i++) begin
+                send_desc(make_desc({lane[0], 5'($urandom % 4), 2'd0}, 2'($urandom), 1'($urandom), 1'($urandom),
+                                    1'b0, 16'($urandom % 2)));
+                wait_cycles(3);
+            end
+            wait_cycles(20);
+            latency_watch = 1'b0;
+            free_watch.delete();
+            withhold[lane][blocked] = 1'b0;
+            wait_drained(500, "held class");
+        end
     endtask
 
     task automatic run_fences();
@@ -813,6 +908,19 @@ module toe_tb;
         withhold[0][0] = 1'b0;
         wait_drained(400, "spilled fence");
 
+        // Enough fences to wrap the drain epochs, with scarce credits so that older descriptors wait
+        set_buffer_limit(3);
+        for (int i = 0; i < 300; i++) begin
+            int l;
+            l = i % 2;
+            send_desc(make_desc({l[0], 7'($urandom % 64)}, 2'($urandom), 1'b0, 1'b0, 1'b1, 16'd0));
+            fill_random(l, 2, 64, 1'b0);
+            fill_random(1 - l, 1, 64, 1'b0);
+        end
+        wait_drained(9000, "fence run");
+        set_buffer_limit(16);
+        wait_credits_settled();
+
         // Random fences in mixed traffic
         for (int i = 0; i < 600; i++) begin
             int l;
@@ -851,7 +959,21 @@ module toe_tb;
         send_config(4'd2, 8'd17, '0, 8'd17, 2'd0);
         send_config(4'd2, 8'd17, '0, 8'd21, 2'd0);
         send_config(4'd2, 8'd145, '0, 8'd17, 2'd0);
+        send_config(4'd2, 8'd255, '0, 8'd254, 2'd0);
+        send_config(4'd2, 8'd253, '0, 8'd255, 2'd0);
+        send_config(4'd2, 8'd255, '0, 8'd255, 2'd0);
         wait_drained(300, "packet checks");
+
+        // Streams 252 to 254 share their rule row with the configuration stream and still swap
+        send_config(4'd0, 8'd252, 28'h0000f0f, 8'd0, 2'd0);
+        send_swap(8'd252, 8'd254, 0);
+        send_config(4'd3, 8'd254, '0, 8'd0, 2'd0);
+        send_config(4'd1, 8'd252, '0, 8'd0, 2'd0);
+        send_config(4'd1, 8'd254, '0, 8'd0, 2'd0);
+        wait_drained(300, "swap beside stream 255");
+        for (int i = 0; i < 30; i++)
+            send_desc(make_desc(8'(252 + i % 3), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+        wait_drained(300, "traffic after the swap beside stream 255");
 
         // Stream 127 on lane 0 looks like stream 255 on the wire and is plain traffic
         for (int i = 0; i < 4; i++) begin
@@ -868,7 +990,7 @@ module toe_tb;
         for (int i = 0; i < 9; i++)
             send_desc(make_desc(8'd24, 2'(i), 1'b0, 1'b0, 1'b0, 16'd0));
         wait_drained(200, "stream 24");
-        send_swap(8'd24, 8'd25, 1'b0);
+        send_swap(8'd24, 8'd25, 0);
         send_config(4'd3, 8'd25, '0, 8'd0, 2'd0);
         send_config(4'd1, 8'd24, '0, 8'd0, 2'd0);
         send_config(4'd1, 8'd25, '0, 8'd0, 2'd0);
@@ -880,7 +1002,7 @@ module toe_tb;
         wait_drained(300, "traffic after the first swap");
 
         // Second swap of one of them, then traffic and reads
-        send_swap(8'd24, 8'd27, 1'b0);
+        send_swap(8'd24, 8'd27, 0);
         send_config(4'd3, 8'd27, '0, 8'd0, 2'd0);
         send_config(4'd3, 8'd25, '0, 8'd0, 2'd0);
         wait_drained(300, "second swap");
@@ -893,12 +1015,12 @@ module toe_tb;
         drain_credits(0, 3, 0);
         send_desc(make_desc(8'd24, 2'd3, 1'b0, 1'b0, 1'b0, 16'd0));
         wait_cycles(30);
-        send_swap(8'd24, 8'd26, 1'b1);
-        send_swap(8'd26, 8'd24, 1'b1);
+        send_swap(8'd24, 8'd26, 1);
+        send_swap(8'd26, 8'd24, 1);
         wait_cycles(60);
         withhold[0][3] = 1'b0;
         wait_drained(300, "refused swap");
-        send_swap(8'd24, 8'd26, 1'b0);
+        send_swap(8'd24, 8'd26, 0);
         send_config(4'd3, 8'd26, '0, 8'd0, 2'd0);
         wait_drained(300, "swap after the refusal");
 
@@ -907,7 +1029,7 @@ module toe_tb;
             lane_hold[1] = 1'b1;
             for (int i = 0; i < 60; i++)
                 send_desc(make_desc(8'(32 + i % 3), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
-            send_swap(8'd32, 8'd33, 1'b0);
+            send_swap(8'd32, 8'd33, 2);
             send_config(4'd3, 8'd33, '0, 8'd0, 2'd0);
             wait_cycles(20 + 8 * round);
             lane_hold[1] = 1'b0;
@@ -919,16 +1041,55 @@ module toe_tb;
         send_desc(make_desc(8'd33, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
         send_desc(make_desc(8'd32, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
         wait_cycles(30);
-        send_swap(8'd32, 8'd33, 1'b1);
+        send_swap(8'd32, 8'd33, 1);
         wait_cycles(40);
         withhold[0][1] = 1'b0;
         wait_drained(300, "refused busy swap");
-        send_swap(8'd32, 8'd33, 1'b0);
+        send_swap(8'd32, 8'd33, 0);
         send_config(4'd3, 8'd33, '0, 8'd0, 2'd0);
         wait_drained(300, "idle swap");
 
+        // One stream's traffic offered from two cycles before the swap packet to four after it
+        send_config(4'd0, 8'd46, 28'h0000021, 8'd0, 2'd0);
+        send_config(4'd0, 8'd47, 28'h0008400, 8'd0, 2'd0);
+        for (int offset = 0; offset < 7; offset++) begin
+            wait_drained(300, "idle before the swap race");
+            wait_cycles(16);
+            lane_hold = '{1'b1, 1'b1};
+            for (int i = 0; i < offset; i++)
+                send_desc(make_desc(8'(48 + i % 4), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+            for (int i = 0; i < 6; i++)
+                send_desc(make_desc(8'(46 + i % 2), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'(i)));
+            send_desc(make_desc(8'd176, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(8'd177, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_swap(8'd46, 8'd47, 2);
+            send_config(4'd1, 8'd47, '0, 8'd0, 2'd0);
+            tick();
+            lane_hold = '{1'b0, 1'b0};
+            wait_drained(500, "swap racing one stream");
+        end
+
+        // A lane-0 fence that waits for a lane-1 descriptor queued behind the swap packet. The swap must not
+        // wait for the context read stage, which the fence can block.
+        for (int offset = 0; offset < 6; offset++) begin
+            wait_drained(300, "idle before the fence race");
+            wait_cycles(16);
+            lane_hold = '{1'b1, 1'b1};
+            for (int i = 0; i < offset; i++)
+                send_desc(make_desc(8'(48 + i % 4), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(8'd52, 2'($urandom), 1'b0, 1'b0, 1'b1, 16'd0));
+            for (int i = 0; i < 8; i++)
+                send_desc(make_desc(8'(44 + i % 2), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+            send_swap(8'd44, 8'd45, 0);
+            send_desc(make_desc(8'd170, 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(8'd171, 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+            tick();
+            lane_hold = '{1'b0, 1'b0};
+            wait_drained(500, "fence beside a swap");
+        end
+
         // Traffic of both streams right behind a swap of the idle pair
-        send_swap(8'd32, 8'd33, 1'b0);
+        send_swap(8'd32, 8'd33, 0);
         send_config(4'd3, 8'd33, '0, 8'd0, 2'd0);
         wait_cycles(1);
         for (int i = 0; i < 40; i++)
@@ -939,7 +1100,7 @@ module toe_tb;
         lane_hold[1] = 1'b1;
         for (int i = 0; i < 60; i++)
             send_desc(make_desc(8'(160 + i % 8), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
-        send_swap(8'd160, 8'd161, 1'b0);
+        send_swap(8'd160, 8'd161, 2);
         for (int i = 0; i < 30; i++)
             send_desc(make_desc(8'(160 + i % 4), 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
         send_config(4'd3, 8'd161, '0, 8'd0, 2'd0);
@@ -995,6 +1156,7 @@ module toe_tb;
     endtask
 
     task automatic run_chain();
+        logic [7:0] spill_streams[8] = '{8'd4, 8'd133, 8'd228, 8'd101, 8'd166, 8'd9, 8'd63, 8'd17};
         // Single busy slice, issuing one per cycle
         wait_credits_settled();
         open_window(150, 550);
@@ -1015,6 +1177,27 @@ module toe_tb;
         wait_cycles(250);
         withhold[0][0] = 1'b0;
         wait_drained(1500, "full posted queue");
+
+        // A spilled queue holds back younger descriptors of its stream in the other classes. Another stream fills
+        // the eight window entries first, so only the spilled part can order them.
+        foreach (spill_streams[k]) begin
+            logic [7:0] stream;
+            int lane;
+            int spilled;
+            stream = spill_streams[k];
+            lane = int'(stream[7]);
+            spilled = k % 4;
+            drain_credits(lane, spilled, 0);
+            for (int i = 0; i < 8; i++)
+                send_desc(make_desc(stream + 8'd4, 2'(spilled), 1'b0, 1'b0, 1'b0, 16'd0));
+            for (int i = 0; i < 4; i++)
+                send_desc(make_desc(stream, 2'(spilled), 1'b0, 1'b0, 1'b0, 16'd0));
+            for (int i = 0; i < 9; i++)
+                send_desc(make_desc(stream, 2'(spilled + 1 + i % 3), 1'b0, 1'b0, 1'b0, 16'd0));
+            wait_cycles(30);
+            withhold[lane][spilled] = 1'b0;
+            wait_drained(400, "spilled queue");
+        end
 
         // Dependency chain behind a fence, released in one cycle
         drain_credits(0, 0, 0);
@@ -1116,11 +1299,19 @@ module toe_tb;
         // Short reset with a swap and rule writes in progress
         buffer_limit = 16;
         fill_random(0, 200, 127, 1'b1);
-        send_swap(8'd40, 8'd41, 1'b0);
+        send_swap(8'd40, 8'd41, 0);
         send_config(4'd0, 8'd12, 28'h0ffffff, 8'd0, 2'd0);
         fill_random(1, 200, 127, 1'b1);
         wait_cycles(120);
         reset_in_traffic(3, 8'd140);
+
+        // Reset while rule rows of every slice are being written and read
+        for (int k = 0; k < 40; k++)
+            send_config(4'(k % 2), 8'(4 * k + k % 4), 28'($urandom), 8'd0, 2'd0);
+        wait_cycles(30);
+        reset_in_traffic(5, 8'd44);
+        for (int k = 0; k < 8; k++)
+            send_config(4'd1, 8'(4 * k + k % 4), '0, 8'd0, 2'd0);
     endtask
 
     initial begin
@@ -1128,9 +1319,9 @@ module toe_tb;
         test = "workload";
         seed = 1;
         void'($value$plusargs("test=%s", test));
-        void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", period_ns));
-        void'($urandom(seed));
+        if ($value$plusargs("seed=%d", seed))
+            void'($urandom(seed));
         core_clk = 1'b0;
         core_rst_n = 1'b0;
         ig0_valid = 1'b0;
@@ -1161,6 +1352,7 @@ module toe_tb;
         latency_count = 0;
         watch_stream = 8'd255;
         handle_count = 0;
+        latency_watch = 1'b0;
         reset_low_edges = 0;
         since_release = 0;
         model_reset();
@@ -1212,7 +1404,7 @@ module toe_tb;
     // Watchdog
     initial begin
         #1;
-        #(period_ns * 15000.0);
+        #(period_ns * 25000.0);
         $display("BENCH FAIL watchdog after %0d cycles", cycle_count);
         $finish;
     end

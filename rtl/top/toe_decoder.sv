@@ -113,7 +113,7 @@ module toe_decoder (
     assign packet_a = packet_data[39:32];
     assign packet_b = packet_data[7:0];
 
-    assign swap_legal = (packet_a[7:2] == packet_b[7:2]) & (packet_a[1:0] != packet_b[1:0]) & (packet_a[7:2] != 6'h3f);
+    assign swap_legal = (packet_a[7:2] == packet_b[7:2]) & (packet_a[1:0] != packet_b[1:0]) & (packet_a != 8'hff) & (packet_b != 8'hff);
 
     assign lane = stream_a[7];
     assign address_b = {stream_a[6:2], partner};

@@ -1,0 +1,16 @@
+Runs
+====
+
+One row per flow run that decided something. WNS, TNS and hold are at placement with ideal clocks and
+estimated wires (slow corner for setup, worst corner for hold), in ps. Overflow and DRC count come from
+global and detailed routing, which no run has reached yet. Area is the placed standard-cell area. The
+SRAM views are typical only, so every figure here is an estimate.
+
+=========================  ===========  ========  =========  =====  ========  =====  ==========  ================================
+run                        stage        WNS       TNS        hold   overflow  DRC    area um2    record
+=========================  ===========  ========  =========  =====  ========  =====  ==========  ================================
+slice depth counts         synthesis    --        --         --     --        --     --          `depth <depth.rst>`_
+slice place 1 (W=8)        placement    -309      -42,437    --     --        --     --          `slice place 1 <slice-place-1.rst>`_
+slice place 2 (W=8)        placement    -30.1     -631.8     -20.0  --        --     5,905       `slice place 2 <slice-place-2.rst>`_
+top place 1                placement    +18.3     0          +6.7   --        --     4,615       `top place 1 <top-place-1.rst>`_
+=========================  ===========  ========  =========  =====  ========  =====  ==========  ================================
