@@ -2,18 +2,22 @@
 
 LEVELS := toe_slice toe_top
 
-.PHONY: ci check-early-config model
+.PHONY: ci ci-flow ci-early model
 
-# Sign-off checks that need only the sources, one run a level
+# CI: the source checks of each level and the flow stage run side by side, four
+# threads each. The early sign-off needs the slice that ci-flow placed.
+CI_SIGNOFF := $(addprefix ci-signoff-,$(LEVELS))
+.PHONY: $(CI_SIGNOFF) ci-flow-early
+
 ci:
-	@passed=0; failed=0; \
-	for level in $(LEVELS); do \
-	    if signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff/ci_$$level; then \
-	        passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; \
-	echo "signoff runs without an unlisted failure:"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(MAKE) -k -j3 $(CI_SIGNOFF) ci-flow-early
+
+$(CI_SIGNOFF): ci-signoff-%:
+	signoff run signoff/$*.toml -j 4 --only lock,design,bench,mutants --out build/signoff/ci_$*
+
+ci-flow-early:
+	$(MAKE) ci-flow
+	$(MAKE) ci-early
 
 # Implementation flow: ORFS stage by stage, one build folder a level.
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command
@@ -26,8 +30,9 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config
 	WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	SLICE_VIEWS=$(CURDIR)/$(FLOW_BUILD)/toe_slice/abstract
 
-FLOW_STAGES := synth floorplan place
-FLOW_TARGETS := $(foreach stage,$(FLOW_STAGES) report check-floorplan,$(addprefix $(stage)-,$(LEVELS)))
+FLOW_STAGES := synth floorplan global-place place
+FLOW_TARGETS := $(foreach stage,$(FLOW_STAGES) report check-placed check-floorplan,$(addprefix $(stage)-,$(LEVELS)))
+PLACED_ODB ?= 3_place.odb
 .PHONY: $(FLOW_TARGETS) abstract-toe_slice
 
 $(addprefix synth-,$(LEVELS)): synth-%:
@@ -35,6 +40,10 @@ $(addprefix synth-,$(LEVELS)): synth-%:
 
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-%
 	$(call orfs,$*) floorplan
+
+# One ORFS run from synthesis, so the RTL is read once for every stage
+$(addprefix global-place-,$(LEVELS)): global-place-%:
+	$(call orfs,$*) $(CURDIR)/$(FLOW_BUILD)/$*/results/asap7/$*/base/3_3_place_gp.odb
 
 $(addprefix place-,$(LEVELS)): place-%: floorplan-%
 	$(call orfs,$*) place
@@ -44,17 +53,47 @@ $(addprefix place-,$(LEVELS)): place-%: floorplan-%
 synth-toe_top: abstract-toe_slice
 
 abstract-toe_slice:
-	test -f $(FLOW_BUILD)/toe_slice/results/asap7/toe_slice/base/3_place.odb || $(MAKE) place-toe_slice
-	$(call orfs,toe_slice) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/toe_slice/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_slow
-	$(call orfs,toe_slice) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/toe_slice/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_fast
+	test -f $(FLOW_BUILD)/toe_slice/results/asap7/toe_slice/base/$(PLACED_ODB) || $(MAKE) place-toe_slice
+	$(call orfs,toe_slice) run CORNERS=slow TOE_PLACED_ODB=$(PLACED_ODB) RUN_SCRIPT=$(CURDIR)/flow/toe_slice/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_slow
+	$(call orfs,toe_slice) run CORNERS=fast TOE_PLACED_ODB=$(PLACED_ODB) RUN_SCRIPT=$(CURDIR)/flow/toe_slice/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_fast
 
 $(addprefix report-,$(LEVELS)): report-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
 
+# Constraints as the flow reads them, macros and supplies of a placed database
+$(addprefix check-placed-,$(LEVELS)): check-placed-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check_placed TOE_PLACED_ODB=$(PLACED_ODB)
+
 # Holds the placed database and the flow's settings to the floorplan and scan targets
 $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%:
-	TOE_LEVEL=$* TOE_ODB=$(FLOW_BUILD)/$*/results/asap7/$*/base/3_place.odb \
+	TOE_LEVEL=$* TOE_ODB=$(FLOW_BUILD)/$*/results/asap7/$*/base/$(PLACED_ODB) \
 	    openroad -exit -no_splash -threads 1 flow/check_floorplan.tcl
+
+# CI flow stage: the slice from synthesis through global placement, on pinned
+# cores, then the placed checks and the floorplan check on that database
+CI_FLOW_BUILD := build/ci/flow
+CI_FLOW_CORES := 4
+ci_flow = $(MAKE) FLOW_BUILD=$(CI_FLOW_BUILD) FLOW_CORES=$(CI_FLOW_CORES)
+CI_SLICE_RESULTS := $(CI_FLOW_BUILD)/toe_slice/results/asap7/toe_slice/base
+CI_TOP_RESULTS := $(CI_FLOW_BUILD)/toe_top/results/asap7/toe_top/base
+
+ci-flow:
+	rm -rf $(CI_FLOW_BUILD)/toe_slice
+	$(ci_flow) global-place-toe_slice
+	$(ci_flow) PLACED_ODB=3_3_place_gp.odb check-placed-toe_slice
+	$(ci_flow) PLACED_ODB=3_3_place_gp.odb check-floorplan-toe_slice
+
+# Early sign-off of both levels: the slice on the database that ci-flow placed,
+# the top on its synthesized netlist, which takes the slice's Liberty views from
+# that same database
+ci-early:
+	test -f $(CI_SLICE_RESULTS)/3_3_place_gp.odb || $(MAKE) ci-flow
+	rm -rf $(CI_FLOW_BUILD)/toe_top
+	$(ci_flow) PLACED_ODB=3_3_place_gp.odb synth-toe_top
+	@failed=0; \
+	signoff run signoff/toe_slice.toml -j $(CI_FLOW_CORES) --early $(CI_SLICE_RESULTS)/3_3_place_gp.odb || failed=1; \
+	signoff run signoff/toe_top.toml -j $(CI_FLOW_CORES) --early $(CI_TOP_RESULTS)/1_2_yosys.v || failed=1; \
+	test $$failed -eq 0
 
 # Murphi models of the ordering protocol, run outside CI
 model:

@@ -55,17 +55,25 @@
       "+test=chain",
       "+test=latency",
       "+test=reset",
-      "+test=idle"
+      "+test=idle",
+      "+test=windows",
+      "+test=cases"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/toe_reference.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "toe_slice"
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/toe_top/config.mk", "sdc": ["constraints/toe_top_func.sdc"]},
+  "flow": {
+    "config": "flow/toe_top/config.mk",
+    "sdc": [
+      "constraints/toe_top_func.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_egress_x1000",
     "claimed": null

@@ -32,7 +32,7 @@ foreach name {fakeregfile_128x64 fakeram7_64x28} {
 
 # Port environment
 set_load 2 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports -filter "direction == input && name != core_clk" *]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" *]
 
 # Port budgets
 # Every slice port is registered on both sides. The top side gets 700 ps of the

@@ -32,12 +32,12 @@ foreach name {fakeregfile_128x64 fakeram7_64x28} {
 
 # Port environment
 set_load 2 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports -filter "direction == input && name != core_clk" *]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" *]
 
 # Ingress and egress
 set outside [at_mean_arrival core_clk]
-set ingress [get_ports {ig* eg*_crd_valid eg*_crd_class*}]
-set egress [get_ports {eg*_valid eg*_data* eg*_crd_ready ig*_ready}]
+set ingress [get_ports {ig?_valid ig?_data* eg?_crd_valid eg?_crd_class*}]
+set egress [get_ports {eg?_valid eg?_data* eg?_crd_ready ig?_ready}]
 set_input_delay {*}$outside -max [expr {0.45 * $period}] $ingress
 set_input_delay {*}$outside -min 0 $ingress
 set_output_delay {*}$outside -max [expr {0.50 * $period}] $egress

@@ -56,7 +56,9 @@
       "+test=chain",
       "+test=latency",
       "+test=reset",
-      "+test=idle"
+      "+test=idle",
+      "+test=windows",
+      "+test=cases"
     ]
   },
   "spec": "doc/interface.rst",

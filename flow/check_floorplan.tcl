@@ -101,9 +101,36 @@ foreach inst [block_insts] {
 }
 pass "[llength $keepouts] macros checked for orientation and placement"
 
-# Standard cells: none in a keep-out, utilization near the starting target
+# Rows and standard cells: none in a keep-out, utilization near the starting target
+proc overlaps_keepout {box} {
+  global keepouts
+  lassign $box x0 y0 x1 y1
+  foreach keepout $keepouts {
+    lassign $keepout kx0 ky0 kx1 ky1
+    if {$x0 < $kx1 - 1e-3 && $x1 > $kx0 + 1e-3 && $y0 < $ky1 - 1e-3 && $y1 > $ky0 + 1e-3} {
+      return 1
+    }
+  }
+  return 0
+}
+set row_origin [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+set blocked_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[overlaps_keepout [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]]} {
+    incr blocked_rows
+  }
+}
+if {$blocked_rows} {
+  miss "$blocked_rows rows reach into macro keep-outs"
+} else {
+  pass "no row in a macro keep-out"
+}
+# Cells off the rows mean a database from before legalization (global
+# placement), whose cells may still overlap keep-outs.
 set area 0.0
 set intruders 0
+set off_rows 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -114,16 +141,16 @@ foreach inst [$block getInsts] {
   if {[string match TAPCELL* [$master getName]]} {
     continue
   }
-  lassign [inst_box $inst] x0 y0 x1 y1
-  foreach box $keepouts {
-    lassign $box kx0 ky0 kx1 ky1
-    if {$x0 < $kx1 - 1e-3 && $x1 > $kx0 + 1e-3 && $y0 < $ky1 - 1e-3 && $y1 > $ky0 + 1e-3} {
-      incr intruders
-      break
-    }
+  if {([lindex [$inst getLocation] 1] - $row_origin) % [dbu $::toe::row_height]} {
+    incr off_rows
+  }
+  if {[overlaps_keepout [inst_box $inst]]} {
+    incr intruders
   }
 }
-if {$intruders} {
+if {$off_rows} {
+  pass "$off_rows cells not yet legalized, so cells in keep-outs are not judged"
+} elseif {$intruders} {
   miss "$intruders cells inside macro keep-outs"
 } else {
   pass "no cell inside a macro keep-out"

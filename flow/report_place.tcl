@@ -16,6 +16,7 @@ set cells 0
 set flops 0
 set scan 0
 set area 0.0
+set vt_counts [dict create L 0 R 0 SL 0]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -29,6 +30,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[string match SDF* $name]} {
     incr scan
   }
+  if {[regexp {_ASAP7_75t_([A-Z]+)$} $name -> vt]} {
+    dict incr vt_counts $vt
+  }
   lassign [master_size $master] width height
   set area [expr {$area + $width * $height}]
 }
@@ -41,6 +45,8 @@ lassign $core x0 y0 x1 y1
 set report [open $path a]
 set free [expr {($x1 - $x0) * ($y1 - $y0) - [union_area $keepouts $core]}]
 puts $report [format "cells %d, flops %d, scan flops %d, cell area %.1f um2" $cells $flops $scan $area]
+puts $report [format "LVT %d, RVT %d, SLVT %d cells (SLVT %.1f%%)" [dict get $vt_counts L] \
+  [dict get $vt_counts R] [dict get $vt_counts SL] [expr {100.0 * [dict get $vt_counts SL] / $cells}]]
 puts $report [format "core %.3f x %.3f um, free %.1f um2, utilization %.1f%%" \
   [expr {$x1 - $x0}] [expr {$y1 - $y0}] $free [expr {100.0 * $area / $free}]]
 close $report

@@ -13,4 +13,8 @@ slice depth counts         synthesis    --        --         --     --        --
 slice place 1 (W=8)        placement    -309      -42,437    --     --        --     --          `slice place 1 <slice-place-1.rst>`_
 slice place 2 (W=8)        placement    -30.1     -631.8     -20.0  --        --     5,905       `slice place 2 <slice-place-2.rst>`_
 top place 1                placement    +18.3     0          +6.7   --        --     4,615       `top place 1 <top-place-1.rst>`_
+slice place 3 (W=6)        placement    +22.3     0          -20.0  --        --     4,412       `slice place 3 <slice-place-3.rst>`_
+top place 2                placement    +24.6     0          +1.8   --        --     4,721       `top place 2 <top-place-2.rst>`_
+CI flow 1 (W=6)            global pl.   --        --         --     --        --     --          `CI flow 1 <ci-flow-1.rst>`_
+slice place 4 (W=6)        placement    +39.6     0          -20.2  --        --     4,451       `slice place 4 <slice-place-4.rst>`_
 =========================  ===========  ========  =========  =====  ========  =====  ==========  ================================

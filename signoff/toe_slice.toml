@@ -17,6 +17,14 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/macro/fakeram7_64x28.sv"]
 
+# Slice port budgets, counted from the mean clock arrival (see the specification, Port budgets)
+[[timing.port]]
+name = "*"
+input_ns = [-0.02, 0.7]
+output_ns = [-0.02, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
 # Scan chains are stitched by the flow after placement; the RTL declares the ports and ties the outputs low.
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

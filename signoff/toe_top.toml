@@ -17,6 +17,18 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/macro/fakeram7_64x28.sv"]
 
+# The hardened slice; its views are added once the slice is routed.
+[[macro]]
+name = "toe_slice"
+
+# Port environment of the engine
+[[timing.port]]
+name = "*"
+input_pct = [0, 45]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
 # Scan chains are stitched by the flow after placement; the RTL declares the ports and ties the outputs low.
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -200,6 +200,11 @@ module toe_tb;
             end
         if (is_fence(y) || withhold[lane][y[55:54]] || credits[lane][y[55:54]] - waiting < 2)
             return 1'b0;
+
+        // With six or more entries of its class already in the slice, the new entry may wait in the queue
+        // behind a full window (six is the smallest window the slice may be built with)
+        if (queue_load(slice_of[s], y[55:54]) >= 6)
+            return 1'b0;
         foreach (pending[s][i]) begin
             logic [63:0] x;
             x = pending[s][i].desc;
@@ -1314,6 +1319,284 @@ module toe_tb;
             send_config(4'd1, 8'(4 * k + k % 4), '0, 8'd0, 2'd0);
     endtask
 
+    // Pending entries of one slice and class, wherever they are in the engine
+    function automatic int queue_load(logic [1:0] slice, logic [1:0] desc_class);
+        int count;
+        count = 0;
+        for (int t = 0; t < 255; t++)
+            if (slice_of[t] == slice)
+                foreach (pending[t][i])
+                    if (pending[t][i].desc[55:54] == desc_class)
+                        count++;
+        return count;
+    endfunction
+
+    function automatic int lane_load(int lane, logic [1:0] desc_class);
+        int count;
+        count = 0;
+        for (int t = 0; t < 255; t++)
+            if (t[7] == lane[0])
+                foreach (pending[t][i])
+                    if (pending[t][i].desc[55:54] == desc_class)
+                        count++;
+        return count;
+    endfunction
+
+    // In a quiet engine every descriptor that its rules let pass all older ones of its stream, with its credit
+    // class flowing, must have left. Fences are left out, and so is every stream with an entry in a queue
+    // that holds more than six, the smallest window the slice may be built with.
+    function automatic void check_passers(string what);
+        for (int s = 0; s < 255; s++)
+            foreach (pending[s][i]) begin
+                entry_t e;
+                logic free;
+                logic [1:0] slice;
+                e = pending[s][i];
+                slice = slice_of[s];
+                free = !is_fence(e.desc) && e.version == rule_history[s].size() - 1;
+                if (withhold[s / 128][e.desc[55:54]] || lane_load(s / 128, e.desc[55:54]) > buffer_limit)
+                    free = 1'b0;
+                if (queue_load(slice, e.desc[55:54]) > 6)
+                    free = 1'b0;
+
+                // Passing is not promised while a queue that holds any entry of the stream has spilled
+                foreach (pending[s][j])
+                    if (queue_load(slice, pending[s][j].desc[55:54]) > 6)
+                        free = 1'b0;
+                for (int j = 0; j < i; j++)
+                    if (!may_pass(current_rule(8'(s)), e.desc, pending[s][j].desc))
+                        free = 1'b0;
+                if (free) begin
+                    fail($sformatf("%s: %h may pass every older descriptor of its stream and is still waiting", what,
+                                   e.desc));
+                    for (int j = 0; j < i; j++)
+                        $display("  older %h, queue load %0d", pending[s][j].desc,
+                                 queue_load(slice, pending[s][j].desc[55:54]));
+                    $display("  rule %h, loads %0d %0d %0d %0d", current_rule(8'(s)), queue_load(slice, 2'd0),
+                             queue_load(slice, 2'd1), queue_load(slice, 2'd2), queue_load(slice, 2'd3));
+                end
+            end
+    endfunction
+
+    // Let exactly count credits of one lane and class back, then withhold them again
+    task automatic release_credits(int lane, int desc_class, int count);
+        int start;
+        start = free_buffers[lane][desc_class];
+        withhold[lane][desc_class] = 1'b0;
+        for (int n = 0; n < 200 && start - free_buffers[lane][desc_class] < count; n++)
+            tick();
+        withhold[lane][desc_class] = 1'b1;
+    endtask
+
+    // Deep windows on every slice. Class b is starved of credits. A strict stream P holds one class b entry
+    // and a set number of younger entries in every other window, so later entries land at high slot numbers.
+    // A filler stream fills the rest of window b, the older entries of stream A spill behind it, and younger
+    // entries of A go to the other windows. Credits then come back for P and the filler alone, so the spilled
+    // entries of A are refilled behind younger ones that may pass them. In odd rounds a second class is
+    // starved as well, so that a dependency lost on an older entry of that class shows at the pins.
+    task automatic run_windows();
+        for (int round = 0; round < 64; round++) begin
+            int lane;
+            logic [1:0] slice;
+            logic [1:0] blocked;
+            logic [7:0] streams[5];
+            int prefill[4];
+            int filler;
+            int spilled;
+            logic [1:0] younger[$];
+            logic [1:0] second;
+            lane = (round / 4) % 2;
+            slice = 2'(round);
+            blocked = 2'(round / 8 + round);
+            second = 2'(blocked + 1 + (round / 2) % 3);
+            for (int g = 0; g < 5; g++) begin
+                streams[g] = {lane[0], 5'(7 * g + 3 * round + 1), slice};
+                if (streams[g] == 8'd255)
+                    streams[g] = 8'd251;
+            end
+            send_config(4'd0, streams[0], round % 7 == 0 ? 28'd0 : 28'($urandom), 8'd0, 2'd0);
+            for (int g = 1; g < 3; g++)
+                send_config(4'd0, streams[g], 28'($urandom), 8'd0, 2'd0);
+            send_config(4'd0, streams[4], 28'd0, 8'd0, 2'd0);
+            wait_drained(200, "window rules");
+            drain_credits(lane, blocked, 0);
+            if (round % 2 == 1)
+                drain_credits(lane, second, 0);
+            wait_cycles(4);
+
+            // Stream P in every window
+            send_desc(make_desc(streams[4], blocked, 1'b0, 1'b0, 1'b0, 16'd0));
+            for (int q = 1; q < 4; q++) begin
+                prefill[q] = (3 * round + 2 * q + round / 32) % (round % 2 == 0 ? 7 : 8);
+                for (int i = 0; i < prefill[q]; i++)
+                    send_desc(make_desc(streams[4], 2'(blocked + q), 1'($urandom), 1'($urandom), 1'b0, 16'd0));
+            end
+
+            // Window filler, then the older entries of stream A
+            filler = round % 2 == 0 ? 7 : int'($urandom % 8);
+            spilled = 2 + int'($urandom % 5);
+            for (int i = 0; i < filler; i++)
+                send_desc(make_desc(streams[3], blocked, 1'b0, 1'b0, round % 8 != 3 && i == filler - 1, 16'd0));
+            for (int i = 0; i < spilled; i++)
+                send_desc(make_desc(streams[0], blocked, 1'($urandom), 1'($urandom), round % 8 == 5 && i == 1,
+                                    16'($urandom % 2)));
+
+            // Younger entries of A in the other classes, back to back in random class order. In odd rounds they
+            // overflow their windows.
+            younger.delete();
+            for (int q = 1; q < 4; q++) begin
+                int count;
+                if (round % 2 == 0)
+                    count = 1 + int'($urandom % (7 - prefill[q]));
+                else
+                    count = 8 - prefill[q] + int'($urandom % 3);
+                for (int i = 0; i < count; i++)
+                    younger.push_back(2'(blocked + q));
+            end
+            younger.shuffle();
+            foreach (younger[i])
+                send_desc(make_desc(streams[0], younger[i], 1'($urandom), 1'($urandom), 1'b0, 16'($urandom % 2)));
+            wait_drained_ingress(lane, 200);
+            wait_cycles(30);
+            check_passers("younger entries");
+
+            // Other streams pass at high slot numbers
+            latency_watch = 1'b1;
+            for (int i = 0; i < (round % 2 == 0 ? 10 : 0); i++) begin
+                send_desc(make_desc(streams[1 + i % 2], 2'(blocked + 1 + $urandom % 3), 1'($urandom), 1'($urandom),
+                                    1'b0, 16'($urandom % 2)));
+                wait_cycles(3);
+            end
+            wait_cycles(30);
+            latency_watch = 1'b0;
+            free_watch.delete();
+            check_passers("starved class");
+
+            // Refill of the older entries
+            release_credits(lane, blocked, filler + 1);
+            wait_cycles(40);
+            check_passers("refilled class");
+            withhold[lane][blocked] = 1'b0;
+            if (round % 2 == 1) begin
+                wait_cycles(60);
+                check_passers("second starved class");
+                withhold[lane][second] = 1'b0;
+            end
+            wait_drained(600, "deep windows");
+        end
+    endtask
+
+    // Protocol model cases, with one credit per lane and class
+    task automatic run_model_cases();
+        set_buffer_limit(1);
+        wait_credits_settled();
+        for (int k = 0; k < 4; k++) begin
+            logic [7:0] stream;
+            stream = 8'(140 + k);
+
+            // Lane 1 stream, rule read behind a fence
+            send_desc(make_desc(stream, 2'd0, 1'b0, 1'b0, 1'b1, 16'd0));
+            send_desc(make_desc(stream, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(stream, 2'd2, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_config(4'd1, stream, '0, 8'd0, 2'd0);
+            wait_drained(300, "rule read behind a fence");
+        end
+        set_buffer_limit(16);
+        wait_credits_settled();
+
+        for (int k = 0; k < 4; k++) begin
+            logic [7:0] stream_a;
+            logic [7:0] stream_b;
+            logic [7:0] other;
+            stream_a = 8'(16 + k);
+            stream_b = 8'(20 + k);
+            other = 8'(24 + (k + 1) % 4);
+
+            // Row vector with the last spilled entry in the read register
+            drain_credits(0, 1, 0);
+            drain_credits(0, 0, 1);
+            send_desc(make_desc(other, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(stream_a, 2'd0, 1'b0, 1'b0, 1'b1, 16'd0));
+            for (int i = 0; i < 7; i++)
+                send_desc(make_desc(stream_a, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(stream_b, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(stream_b, 2'd2, 1'b0, 1'b0, 1'b0, 16'd0));
+            wait_cycles(40);
+            withhold[0][1] = 1'b0;
+            wait_cycles(20);
+            withhold[0][0] = 1'b0;
+            wait_drained(400, "row vector with the last spilled entry");
+
+            // Refill in the rule read stage
+            drain_credits(0, 1, 0);
+            drain_credits(0, 0, 1);
+            send_desc(make_desc(other, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(stream_b, 2'd0, 1'b0, 1'b0, 1'b1, 16'd0));
+            for (int i = 0; i < 7; i++)
+                send_desc(make_desc(stream_a, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(stream_b, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(stream_b, 2'd2, 1'b0, 1'b0, 1'b0, 16'd0));
+            wait_cycles(40);
+            withhold[0][1] = 1'b0;
+            wait_cycles(20);
+            withhold[0][0] = 1'b0;
+            wait_drained(400, "refill in the rule read stage");
+        end
+
+        // Fence behind the other lane, accepted in the same cycle
+        for (int k = 0; k < 4; k++) begin
+            drain_credits(0, 0, 0);
+            lane_hold = '{1'b1, 1'b1};
+            send_desc(make_desc(8'(8 + k), 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(8'(128 + 8 + (k + 1) % 4), 2'(k), 1'b0, 1'b0, 1'b1, 16'd0));
+            tick();
+            lane_hold = '{1'b0, 1'b0};
+            wait_cycles(40);
+            withhold[0][0] = 1'b0;
+            wait_drained(300, "fence behind the other lane");
+        end
+    endtask
+
+    // Fences that take every tracking slot in the merge while the staging FIFOs hold a backlog and answers
+    // pass through the response path
+    task automatic run_fence_slots();
+        for (int round = 0; round < 12; round++) begin
+            drain_credits(0, 0, 0);
+            wait_credits_settled();
+            for (int k = 0; k < 4; k++) begin
+                send_desc(make_desc(8'(64 + k), 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+                for (int i = 0; i < 10; i++)
+                    send_desc(make_desc(8'(64 + k), 2'(1 + i % 3), 1'b0, 1'b0, 1'b0, 16'd0));
+            end
+            send_config(4'd3, 8'(130 + round), '0, 8'd0, 2'd0);
+            send_config(4'd1, 8'(130 + round), '0, 8'd0, 2'd0);
+            wait_cycles(40);
+            withhold[0][0] = 1'b0;
+            send_desc(make_desc(8'(72 + round % 4), 2'(round), 1'b0, 1'b0, 1'b1, 16'd0));
+            if (round % 3 == 2)
+                send_desc(make_desc(8'(140 + round % 4), 2'(round), 1'b0, 1'b0, 1'b1, 16'd0));
+            for (int i = 0; i < 3; i++)
+                send_config(4'd4, 8'(130 + i), '0, 8'd0, 2'(i));
+            fill_random(1, 10, 16, 1'b0);
+            wait_drained(400, "fence slots");
+        end
+    endtask
+
+    // Lane 1 fence waiting in the skid buffer behind a swap while lane 0 moves
+    task automatic run_skid_fences();
+        for (int offset = 0; offset < 8; offset++) begin
+            wait_drained(300, "idle before the skid fence");
+            wait_cycles(16);
+            send_swap(8'd200, 8'd201, 0);
+            send_desc(make_desc(8'(160 + offset % 4), 2'(offset), 1'b0, 1'b0, 1'b1, 16'd0));
+            send_desc(make_desc(8'(164 + offset % 4), 2'(offset + 1), 1'b0, 1'b0, 1'b0, 16'd0));
+            wait_cycles(offset);
+            for (int i = 0; i < 1 + offset % 3; i++)
+                send_desc(make_desc(8'(48 + i), 2'(i), 1'b0, 1'b0, 1'b0, 16'd0));
+            wait_drained(300, "skid fence");
+        end
+    endtask
+
     initial begin
         period_ns = 1.176;
         test = "workload";
@@ -1386,6 +1669,13 @@ module toe_tb;
             run_latency();
         else if (test == "reset")
             run_reset();
+        else if (test == "windows")
+            run_windows();
+        else if (test == "cases") begin
+            run_model_cases();
+            run_fence_slots();
+            run_skid_fences();
+        end
         else if (test == "idle")
             wait_cycles(2000);
         else

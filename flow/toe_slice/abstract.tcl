@@ -1,9 +1,10 @@
-# Slice views for the top, from the placed database: LEF, and Liberty for the
-# one corner loaded (make runs this once with CORNERS=slow and once with fast).
+# Slice views for the top, from a placed database (TOE_PLACED_ODB): LEF, and
+# Liberty for the one corner loaded (make runs this once with CORNERS=slow and
+# once with fast).
 # These rest on ideal clocks and estimated wires, so the top's figures from
 # them are estimates until the routed views replace them.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design $::env(TOE_PLACED_ODB) 2_floorplan.sdc
 source $::env(TOE_ROOT)/flow/toe_slice/setup.tcl
 
 set folder $::env(WORK_HOME)/abstract

@@ -49,6 +49,7 @@ export MAX_ROUTING_LAYER = M5
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOE_ROOT)/flow/hooks/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOE_ROOT)/flow/hooks/supply_connect.tcl
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

@@ -4,9 +4,9 @@ namespace eval toe {
   variable site_width 0.054
   variable row_height 0.270
   variable utilization 0.54
-  # Height over width, chosen so that two slices over two and the top's band
-  # make a 1.4:1 die (see the top's size.tcl)
-  variable aspect 1.26
+  # Height over width. With WINDOW_DEPTH 6 (about 4,400 um2 of cells) and the
+  # top's band, 1.16 gives a 1.40:1 die (see the top's size.tcl).
+  variable aspect 1.16
   variable core_margin 1.08
   variable halo_x 4.0
   variable halo_y 2.0

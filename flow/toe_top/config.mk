@@ -2,7 +2,7 @@
 
 TOE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 LEVEL_DIR := $(TOE_ROOT)/flow/toe_top
-SLICE_VIEWS := $(TOE_ROOT)/build/flow/toe_slice/abstract
+SLICE_VIEWS ?= $(TOE_ROOT)/build/flow/toe_slice/abstract
 export TOE_ROOT
 export TOE_LEVEL = toe_top
 
@@ -51,6 +51,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOE_ROOT)/flow/hooks/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOE_ROOT)/flow/hooks/supply_connect.tcl
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

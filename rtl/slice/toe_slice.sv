@@ -4,7 +4,7 @@
 // SRAM. The core sits behind one root clock gate, which opens for the next edge whenever a port register
 // holds work, the core is busy, or the slice is in reset or in the rule sweep.
 module toe_slice #(
-    parameter int WINDOW_DEPTH = 8
+    parameter int WINDOW_DEPTH = 6
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
@@ -89,15 +89,14 @@ module toe_slice #(
     logic [63:0] rows_present [4];
     logic [255:0] rows_present_all;
     logic [63:0] head_stamps;
-    logic [15:0] load_stamp;
+    logic [63:0] next_stamps;
 
     logic [7:0]   fence_valid;
     logic [63:0]  fence_stream;
     logic [127:0] fence_stamp;
     logic [7:0]   fence_released;
     logic [7:0]   fence_alloc;
-    logic         free_valid;
-    logic [2:0]   free_slot;
+    logic [7:0]   fence_free;
     logic [15:0]  is_stamp;
     logic         window_busy;
 
@@ -186,7 +185,7 @@ module toe_slice #(
         assign spill_write[q] = in_valid & !direct & (in_class == q);
     end
 
-    // The age compare unit serves one read register load a cycle, the moving queue first.
+    // One read register reloads a cycle, the moving queue first.
     always_comb begin
         load_grant = 4'd0;
         if (move_any && load_want[move_queue]) begin
@@ -197,15 +196,6 @@ module toe_slice #(
                     load_grant = 4'd0;
                     load_grant[q] = 1'b1;
                 end
-            end
-        end
-    end
-
-    always_comb begin
-        load_stamp = 16'd0;
-        for (int q = 0; q < 4; q++) begin
-            if (load_grant[q]) begin
-                load_stamp = load_stamp | next_entry[q][31:16];
             end
         end
     end
@@ -227,11 +217,12 @@ module toe_slice #(
             .head_bypass  (head_bypass[q]),
             .empty        (spill_empty[q]),
             .empty_next   (spill_empty_next[q]),
+            .gap          (spill_gap[q]),
             .rows_present (rows_present[q])
         );
 
-        assign spill_gap[q] = !head_valid[q] & !spill_empty[q];
         assign head_stamps[16*q +: 16] = head_entry[q][31:16];
+        assign next_stamps[16*q +: 16] = next_entry[q][31:16];
         assign rows_present_all[64*q +: 64] = rows_present[q];
     end
 
@@ -270,7 +261,7 @@ module toe_slice #(
         .head_valid       (head_valid),
         .head_stamps      (head_stamps),
         .head_load        (head_load),
-        .load_stamp       (load_stamp),
+        .next_stamps      (next_stamps),
         .head_bypass      (head_bypass),
         .spill_gap        (spill_gap),
         .spill_empty_next (spill_empty_next),
@@ -283,8 +274,7 @@ module toe_slice #(
         .fence_stamp      (fence_stamp),
         .fence_released   (fence_released),
         .fence_alloc      (fence_alloc),
-        .free_valid       (free_valid),
-        .free_slot        (free_slot),
+        .fence_free       (fence_free),
         .lane_room        (lane_room),
         .grant            (grant),
         .crd_want         (crd_want),
@@ -307,8 +297,7 @@ module toe_slice #(
         .in_drained     (in_drained),
         .leave_valid    (is_valid),
         .leave_stamp    (is_stamp),
-        .free_valid     (free_valid),
-        .free_slot      (free_slot),
+        .fence_free     (fence_free),
         .eph_in         (eph_in),
         .epv_in         (epv_in[7:0]),
         .eph_out        (eph_out),

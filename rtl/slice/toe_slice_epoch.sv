@@ -17,8 +17,7 @@ module toe_slice_epoch (
     input  logic         leave_valid,
     input  logic [15:0]  leave_stamp,
 
-    input  logic         free_valid,
-    input  logic [2:0]   free_slot,
+    input  logic [7:0]   fence_free,
 
     input  logic [15:0]  eph_in,
     input  logic [7:0]   epv_in,
@@ -145,7 +144,7 @@ module toe_slice_epoch (
             for (int k = 0; k < 8; k++) begin
                 if (fence_alloc[k]) begin
                     fence_valid[k] <= 1'b1;
-                end else if (free_valid && (free_slot == k[2:0])) begin
+                end else if (fence_free[k]) begin
                     fence_valid[k] <= 1'b0;
                 end
             end

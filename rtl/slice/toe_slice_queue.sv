@@ -1,6 +1,6 @@
 // Spill part of one class queue, with a 128x64 SRAM ring behind a read register holding the oldest entry.
 // The SRAM output latch holds the next entry, read ahead, so the read register can be reloaded on the edge
-// it moves to the window, when the slice grants this queue its age compare unit. An entry spilled into an
+// it moves to the window, when the slice grants this queue the reload. An entry spilled into an
 // empty part goes straight into the read register, since it is younger than everything in the slice.
 module toe_slice_queue (
     input  logic        clk,
@@ -20,6 +20,7 @@ module toe_slice_queue (
     output logic        head_bypass,
     output logic        empty,
     output logic        empty_next,
+    output logic        gap,
     output logic [63:0] rows_present
 );
 
@@ -32,12 +33,12 @@ module toe_slice_queue (
     logic        head_valid_next;
     logic        next_valid_next;
     logic        sram_empty;
+    logic        sram_empty_next;
     logic        sram_write;
     logic        sram_read;
     logic [63:0] row_bit;
 
     // read register and read-ahead movement
-    assign sram_empty = (count == 8'd0);
     assign head_free = !head_valid | move;
     assign load_want = head_free & next_valid;
     assign head_load = load_want & load_grant;
@@ -49,13 +50,19 @@ module toe_slice_queue (
     assign head_valid_next = head_load | head_bypass | (head_valid & !move);
     assign next_valid_next = sram_read | (next_valid & !head_load);
     assign empty = !head_valid & !next_valid & sram_empty;
-    assign empty_next = !head_valid_next & !next_valid_next & (count_next == 8'd0);
+    // The empty flag and the gap (a spilled entry behind an empty read register) are registers, because
+    // the direct path and wakeup read them early in the cycle. A read needs a row in the SRAM part, so only
+    // a count of one can drop to zero.
+    assign sram_empty_next = !sram_write & (sram_empty | ((count == 8'd1) & sram_read));
+    assign empty_next = !head_valid_next & !next_valid_next & sram_empty_next;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= 7'd0;
             read_pointer <= 7'd0;
             count <= 8'd0;
+            sram_empty <= 1'b1;
+            gap <= 1'b0;
             head_valid <= 1'b0;
             next_valid <= 1'b0;
         end else begin
@@ -66,6 +73,8 @@ module toe_slice_queue (
                 read_pointer <= read_pointer + 7'd1;
             end
             count <= count_next;
+            sram_empty <= sram_empty_next;
+            gap <= !head_valid_next & (next_valid_next | !sram_empty_next);
             head_valid <= head_valid_next;
             next_valid <= next_valid_next;
         end

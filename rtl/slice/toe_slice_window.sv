@@ -4,7 +4,7 @@
 // Readiness uses only such precomputed bits and registered inputs, so the loop from the valid bits through
 // wakeup and select back to them is two wide AND-OR levels, and the oldest ready entry is issued.
 module toe_slice_window #(
-    parameter int WINDOW_DEPTH = 8
+    parameter int WINDOW_DEPTH = 6
 ) (
     input  logic         clk,
     input  logic         clk_always,
@@ -20,7 +20,7 @@ module toe_slice_window #(
     input  logic [3:0]   head_valid,
     input  logic [63:0]  head_stamps,
     input  logic [3:0]   head_load,
-    input  logic [15:0]  load_stamp,
+    input  logic [63:0]  next_stamps,
     input  logic [3:0]   head_bypass,
     input  logic [3:0]   spill_gap,
     input  logic [3:0]   spill_empty_next,
@@ -34,8 +34,7 @@ module toe_slice_window #(
     input  logic [127:0] fence_stamp,
     input  logic [7:0]   fence_released,
     input  logic [7:0]   fence_alloc,
-    output logic         free_valid,
-    output logic [2:0]   free_slot,
+    output logic [7:0]   fence_free,
 
     input  logic [1:0]   lane_room,
     input  logic [7:0]   grant,
@@ -95,9 +94,8 @@ module toe_slice_window #(
     logic [N-1:0]     insert;
     logic [N-1:0]     depend_row;
     logic [N-1:0]     depend_column;
-    logic [N-1:0]     load_older;
     logic [3:0]       head_stage_older;
-    logic             load_stage_older;
+    logic [3:0]       next_stage_older;
     logic [7:0]       new_fence_mask;
     logic [7:0]       fence_equal;
     logic [2:0]       new_fence_slot;
@@ -166,23 +164,15 @@ module toe_slice_window #(
         assign stage_older_next[j] = stage_refill & (insert[j] ? head_stage_older[stage_queue_in] : head_older[j][stage_queue_in]);
     end
 
-    // age compares against the stage entry and the loaded read register
+    // stage entry against each read register and its successor
     for (genvar q = 0; q < 4; q++) begin : g_head_age
-        logic [15:0] distance;
-        assign distance = new_stamp - head_stamps[16*q +: 16];
-        assign head_stage_older[q] = !distance[15] & (distance != 16'd0);
-    end
+        logic [15:0] head_distance;
+        logic [15:0] next_distance;
 
-    for (genvar j = 0; j < N; j++) begin : g_load_age
-        logic [15:0] distance;
-        assign distance = stamp[j] - load_stamp;
-        assign load_older[j] = !distance[15] & (distance != 16'd0);
-    end
-
-    always_comb begin
-        logic [15:0] distance;
-        distance = new_stamp - load_stamp;
-        load_stage_older = !distance[15] & (distance != 16'd0);
+        assign head_distance = new_stamp - head_stamps[16*q +: 16];
+        assign head_stage_older[q] = !head_distance[15] & (head_distance != 16'd0);
+        assign next_distance = new_stamp - next_stamps[16*q +: 16];
+        assign next_stage_older[q] = !next_distance[15] & (next_distance != 16'd0);
     end
 
     // pending fences of the new entry's stream
@@ -259,27 +249,42 @@ module toe_slice_window #(
         end
     end
 
-    // read register age and spilled rows, kept per entry
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < N; i++) begin
-            for (int q = 0; q < 4; q++) begin
-                if (insert[i]) begin
-                    if (head_load[q]) begin
-                        head_older[i][q] <= load_stage_older;
+    // Read register age, kept per entry. Every entry is compared with the SRAM output of each other queue,
+    // so a reload needs no compare after its grant. The read register of an entry's own queue is always
+    // younger than the entry, or invalid. Live stamps are distinct and lie within half the stamp range,
+    // so the sign of the difference alone decides these compares.
+    for (genvar i = 0; i < N; i++) begin : g_head_older
+        for (genvar q = 0; q < 4; q++) begin : g_queue
+            if (q == i / W) begin : g_own
+                assign head_older[i][q] = 1'b0;
+            end else begin : g_other
+                logic older;
+                logic next_older;
+
+                assign next_older = (next_stamps[16*q +: 16] - stamp[i]) >= 16'h8000;
+
+                always_ff @(posedge clk) begin
+                    if (insert[i]) begin
+                        if (head_load[q]) begin
+                            older <= next_stage_older[q];
+                        end else if (head_bypass[q]) begin
+                            older <= 1'b0;
+                        end else begin
+                            older <= head_stage_older[q];
+                        end
+                    end else if (head_load[q]) begin
+                        older <= next_older;
                     end else if (head_bypass[q]) begin
-                        head_older[i][q] <= 1'b0;
-                    end else begin
-                        head_older[i][q] <= head_stage_older[q];
+                        older <= 1'b0;
                     end
-                end else if (head_load[q]) begin
-                    head_older[i][q] <= load_older[i];
-                end else if (head_bypass[q]) begin
-                    head_older[i][q] <= 1'b0;
                 end
+
+                assign head_older[i][q] = older;
             end
         end
     end
 
+    // spilled rows, kept per entry
     for (genvar i = 0; i < N; i++) begin : g_row_spilled
         logic [5:0] row;
         logic [3:0] base;
@@ -398,19 +403,25 @@ module toe_slice_window #(
         select_any = 1'b0;
         select_data = 48'd0;
         select_stamp = 16'd0;
-        free_valid = 1'b0;
-        free_slot = 3'd0;
         for (int i = 0; i < N; i++) begin
             if (select[i]) begin
                 select_any = 1'b1;
                 select_data = select_data | {stream[i], 2'(i / W), ro[i], ido[i], fence[i], reserved[i], requester[i], handle[i]};
                 select_stamp = select_stamp | stamp[i];
             end
-            if (select[i] && fence[i]) begin
-                free_valid = 1'b1;
-                free_slot = free_slot | fence_slot[i];
-            end
         end
+    end
+
+    // Freed fence slots go out one-hot, so the pending fence list clears a slot without decoding it after
+    // select.
+    for (genvar k = 0; k < 8; k++) begin : g_free
+        logic [N-1:0] holder;
+
+        for (genvar i = 0; i < N; i++) begin : g_entry
+            assign holder[i] = fence[i] & (fence_slot[i] == k);
+        end
+
+        assign fence_free[k] = |(select & holder);
     end
 
     always_ff @(posedge clk) begin
