@@ -26,7 +26,9 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 8
 FLOW_BUILD ?= build/flow
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L *_ASAP7_75t_R
-orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+# ORFS runs serially and stops at its first error, also under make ci's -k -j: its
+# floorplan SDC is a side product that a parallel make asks for too early.
+orfs = $(MAKE) -j1 -S -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	SLICE_VIEWS=$(CURDIR)/$(FLOW_BUILD)/toe_slice/abstract
 

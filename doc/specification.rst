@@ -174,9 +174,12 @@ stream's lane. Rule rows are read and written through the owning slice's ``cfg_`
 time.
 
 A swap needs care, because it rewrites the context rows that steering reads. The decoder stops the lane of
-the two streams ahead of I2, waits until I2 and I3 are empty, and checks that both streams are idle. It then
-exchanges the two rule rows between the owning slices, writes only the slice field of each context row, and
-keeps the lane stopped until all four rows are written. Each stream keeps its own ingress and egress
+the two streams ahead of I2 and, one cycle later, refuses the swap if I2 holds a descriptor of either
+stream. It does not wait for I2 to empty: a lane-0 fence in I2 can wait for a lane-1 descriptor that is
+queued behind the swap packet itself. A descriptor of another stream in I2 steers normally, except in the
+cycle of the decoder's context write. The decoder then checks that both streams are idle, exchanges the two
+rule rows between the owning slices, writes only the slice field of each context row, and keeps the lane
+stopped until all four rows are written. Each stream keeps its own ingress and egress
 sequence numbers, so a busy stream can never look idle after a swap.
 
 An answer takes its lane 1 completion credit before it enters the response path. A fence waits only for
@@ -193,8 +196,8 @@ every output leaves from a register.
 Queues and windows
 ~~~~~~~~~~~~~~~~~~
 
-Each class queue holds up to 128 entries. The oldest ``WINDOW_DEPTH`` of them (W, planned 8, accepted 6 to
-10) sit in a flop window, and the rest are spilled into the SRAM part. A read register holds the oldest
+Each class queue holds up to 128 entries. The oldest ``WINDOW_DEPTH`` of them (W, 6 in this build, accepted 6
+to 10) sit in a flop window, and the rest are spilled into the SRAM part. A read register holds the oldest
 spilled entry, and the next is read ahead into the SRAM output, so the window can be refilled one entry a
 cycle. Throughput does not depend on W, which mainly sets the slice's size.
 
@@ -210,7 +213,7 @@ fences by stream and stamp.
 Matrix, wakeup and select
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The matrix spans the 4W window entries (32 at W = 8). It holds a dependency bit for every pair of entries,
+The matrix spans the 4W window entries (24 at W = 6). It holds a dependency bit for every pair of entries,
 set at insertion when the younger may not pass the older under its stream's rule, and an age bit for every
 pair. Entry i is ready when all of these hold:
 
@@ -362,6 +365,11 @@ Floorplan
 The four slices sit in a 2x2 grid, and the top's logic and SRAMs sit in the central cross: a horizontal band
 between the slice rows and a plain 8 um channel between the slice columns. Ingress is on the west edge with
 the context SRAMs, and egress on the east edge with the egress SRAMs.
+
+The sizes in this section come from the planned cell counts. The first synthesis gave about 32,500 cells
+in the slice at ``WINDOW_DEPTH`` 6 and 33,000 in the top's own logic, so the placed die is 204.1 x 286.2 um
+(1.40:1) with slices of about 97 x 112 um and a band 59.4 um tall (runs ``slice place 3`` and ``top
+place 2`` in ``runs/``). The arrangement below is unchanged.
 
 ::
 
