@@ -199,6 +199,7 @@ metrics:
 	scripts/scan_shift.sh toe_slice $(SIGNOFF_OUT)/toe_slice/layout/final.v || failed=1; \
 	scripts/scan_shift.sh toe_top $(SIGNOFF_OUT)/toe_top/layout/final.v $(SIGNOFF_OUT)/toe_slice/layout/final.v || failed=1; \
 	scripts/four_state.sh || failed=1; \
-	scripts/idle_power.sh $(SIGNOFF_OUT)/toe_top/layout/final.v $(SIGNOFF_OUT)/toe_slice/layout/final.v || failed=1; \
+	scripts/idle_power.sh $(SIGNOFF_OUT)/toe_top/layout/final.v $(SIGNOFF_OUT)/toe_slice/layout/final.v \
+	    $(SIGNOFF_OUT)/toe_top/parasitics/TT.spef $(SIGNOFF_OUT)/toe_slice/parasitics/TT.spef || failed=1; \
 	$(MAKE) flat-timing || failed=1; \
 	test $$failed -eq 0

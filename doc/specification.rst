@@ -261,11 +261,13 @@ H-tree
 ~~~~~~
 
 The top's H-tree starts at the root pin, mid-south, runs up the south channel on M7 to a buffer at the die
-centre, and then on M6 to two branch buffers at the centres of the slice columns. Each branch buffer drives
-four leaves of equal length: two on M7 to the clock pins of its two slices (M5 pins), and two on M6 along the
-band to top taps. The eight taps are therefore at equal wire length, and each tap's first
-stage is the same buffer cell, so all are loaded alike. The band leaves run a detour where their tap is
-closer than 65.75 um.
+centre, and then on M6 to the centres of the slice columns. There the root net ends on four leaf buffers a
+column, stacked in adjacent rows, and each leaf buffer drives one leaf: two on M7 to the clock pins of the
+column's two slices (M5 pins), and two on M6 along the band to top taps. Every leaf is a two-pin net of the
+same length and ends on the same cell, a BUFx24, which is the top tap's buffer and, inside each slice, the
+buffer that stands right behind its clock pin. The eight leaf ends therefore see the same driver, wire and
+load, whatever a region hangs below its tap. The band leaves run a detour where their tap is closer than
+the slice pins.
 
 With the die of the floorplan below (163 x 228 um, band 35 um, slices 77.5 x 96.5 um):
 
@@ -284,18 +286,30 @@ Taps, region gates and always-on branches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each slice clock pin splits into the core's root clock gate (behind the ``toe_clock_gate`` wrapper) and a
-short always-on branch padded to the same delay. The always-on branch holds the port registers, markers,
-pending fences, drain epochs, epoch link registers and the gate's enable. The core gate opens on the next
-edge from their valid bits, or while the core is busy, in reset or in the rule sweep, and its test enable is
-``scan_en``. A descriptor that reaches a sleeping slice is therefore captured at once, the core is clocked
-when the rule read needs it, and a sleeping slice still records markers, answers configuration and forwards
-its neighbours' epochs.
+short always-on branch padded to the same delay. The core gate opens on the next edge when a port register
+holds work, or while the core is busy, in reset or in the rule sweep, and its test enable is ``scan_en``. A
+descriptor that reaches a sleeping slice is therefore captured at once, the core is clocked when the rule read
+needs it, and a sleeping slice still records markers, answers configuration and forwards its neighbours'
+epochs.
+
+Only the valid bits, the room and grant inputs, the fence valid and release bits, the configuration handshake,
+``st_hold`` and the gate enables are clocked on every edge of the always-on branch. The other registers there
+hang behind gates of their own on the same branch, one for each group: the descriptor and stamp capture (opened
+by ``st_valid`` or ``st_mark``), the epoch links (opened when a neighbour's epoch differs from the held one),
+the marker records and counts, the fence records, the configuration request and answer, the credit outputs
+and the span counters. Each opens in the cycle in which its group would load, and in reset where the group
+has one, so a closed gate never hides a change, and a register that loads unconditionally is read only while
+its valid bit is set. The rule sweep runs behind the core gate, which is open for all of it.
 
 The four top taps serve the ingress end with its context SRAMs, the west inner band (steering), the east
 inner band (merge and decoder), and the egress end with its SRAMs. Each splits in the same way into its
-region's gate and an always-on branch, which holds the ingress valid capture, the credit counters, the gate
-enables and the reset synchroniser. When the engine is idle every region gate and slice gate is closed, and
-only the H-tree, the always-on branches and leakage remain, against the 15% idle target at TT.
+region's gate and an always-on branch, which holds the ingress valid and skid control, the credit handshake,
+the gate enables and the reset synchroniser. Each lane's skid and I1 data sit behind a further gate on that
+branch, opened by the lane's accept or a waiting skid entry. The credit counts, the captured wants and backs
+and the grant state sit behind one more, opened by any credit traffic, by a steered descriptor, by the
+decoder's request, or for ``GRANT_GAP`` cycles after a late grant. When the engine is idle every region, slice
+and group gate is closed, and only the H-tree, the always-on registers, the gates' own clock pins and leakage
+remain, against the 15% idle target at TT.
 
 Below the taps, the top's trees are padded to the slice's own insertion delay, which is read from the slice
 abstract.

@@ -232,11 +232,13 @@ pass "$checked pins checked for side and layer"
 
 # Die and channel at the top
 if {$level eq "toe_top"} {
+  # The slices snap to a site and a row, and the band to a row, which moves
+  # the ratio by less than 0.005
   set ratio [expr {($dy1 - $dy0) / ($dx1 - $dx0)}]
-  if {abs($ratio - 1.4) > 0.07} {
-    miss [format "die is %.2f:1, want 1.4:1" $ratio]
+  if {abs($ratio - 1.4) > 0.005} {
+    miss [format "die is %.3f:1, want 1.400:1 within 0.005" $ratio]
   } else {
-    pass [format "die %.2f x %.2f um, %.2f:1" [expr {$dx1 - $dx0}] [expr {$dy1 - $dy0}] $ratio]
+    pass [format "die %.2f x %.2f um, %.3f:1" [expr {$dx1 - $dx0}] [expr {$dy1 - $dy0}] $ratio]
   }
   set slices [block_insts $::toe::slice]
   set channel [expr {[lindex [inst_box [lindex $slices 1]] 0] - [lindex [inst_box [lindex $slices 0]] 2]}]

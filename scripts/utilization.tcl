@@ -16,21 +16,37 @@ if {$block eq "NULL" || [$block getName] ne $level} {
   metric_error "$odb does not hold $level"
 }
 
-# Cells as size.tcl counts them, with any flop that the scan swap has not yet
-# replaced at its scan twin's area. Tap cells are not part of the netlist.
-set db [ord::get_db]
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![metric_logic_cell $master]} {
-    continue
+# Cells as size.tcl counts them: the synthesized netlist that sized the core,
+# with each flop that the scan swap replaces at its scan twin's area. Tap cells
+# are not part of the netlist.
+proc netlist_cell_area {block} {
+  set db [[$block getChip] getDb]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![metric_logic_cell $master]} {
+      continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+      set master [$db findMaster $twin]
+    }
+    set area [expr {$area + [metric_area $master]}]
   }
-  set twin [scan_twin [$master getName]]
-  if {$twin ne ""} {
-    set master [$db findMaster $twin]
-  }
-  set cell_area [expr {$cell_area + [metric_area $master]}]
+  return $area
 }
+
+set synth_odb [metric_input TOE_SYNTH_ODB [file join [file dirname $odb] 1_synth.odb]]
+set synth_db [odb::dbDatabase_create]
+if {[catch {odb::read_db $synth_db $synth_odb} message]} {
+  metric_error "cannot read $synth_odb: $message"
+}
+set synth_block [[$synth_db getChip] getBlock]
+if {[$synth_block getName] ne $level} {
+  metric_error "$synth_odb does not hold $level"
+}
+set cell_area [netlist_cell_area $synth_block]
+set placed_area [netlist_cell_area $block]
 
 # Keep-outs of the placed macros
 set keepouts {}
@@ -74,12 +90,30 @@ if {abs($row_area - $free) > 0.02 * $free} {
     $row_area $free $odb]
 }
 
-# The core grows in whole sites and rows, and the top's band by a row of
-# about 0.6% of its free area, so the start lands within a point of the target.
+# The core grows in whole sites and rows, so the start lands at or a little
+# below the target: in the slice by at most a site of width and a row of
+# height around the core, at the top by at most one row of the band.
+set row_height [expr {$::toe::row_height}]
+set site_width [expr {$::toe::site_width}]
+if {$level eq "toe_slice"} {
+  set step [expr {$site_width * ($cy1 - $cy0) + $row_height * ($cx1 - $cx0)}]
+} else {
+  set lines [dict create]
+  foreach row [$block getRows] {
+    lassign [inst_box $row] x0 y0 x1 y1
+    set line [format %.3f $y0]
+    set length [expr {[dict exists $lines $line] ? [dict get $lines $line] : 0.0}]
+    dict set lines $line [expr {$length + $x1 - $x0}]
+  }
+  set step [expr {$row_height * [tcl::mathfunc::max {*}[dict values $lines]]}]
+}
 set target [expr {100 * $::toe::utilization}]
-puts [format "%s: cells %.1f um2, free %.1f um2 (rows %.1f um2)" $level $cell_area $free $row_area]
+set tolerance [expr {$target * $step / $free}]
+puts [format "%s: netlist cells %.1f um2 (%.1f um2 in this database), free %.1f um2 (rows %.1f um2)" \
+  $level $cell_area $placed_area $free $row_area]
+puts [format "%s: one grid step is %.1f um2 of free area, %.3f points at %.0f%%" $level $step $tolerance $target]
 set utilization [expr {100 * $cell_area / $free}]
-metric_check "$level utilization %" $utilization [expr {$target - 1}] >=
-metric_check "$level utilization %" $utilization [expr {$target + 1}] <=
+metric_check "$level utilization %" $utilization [expr {$target - $tolerance}] >=
+metric_check "$level utilization %" $utilization $target <=
 
 metric_exit

@@ -31,3 +31,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline of the slice at the starting utilization of 54%
+[[goal]]
+figure = "die_area_um2"
+max = 11900

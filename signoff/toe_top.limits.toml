@@ -51,3 +51,8 @@ min = 2000
 [[goal]]
 figure = "bench_egress_x1000"
 min = 2000
+
+# outline of the engine at the starting utilization of 55% in the band, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 62500

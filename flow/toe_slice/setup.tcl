@@ -4,9 +4,9 @@ namespace eval toe {
   variable site_width 0.054
   variable row_height 0.270
   variable utilization 0.54
-  # Height over width. With WINDOW_DEPTH 6 (about 4,400 um2 of cells) and the
-  # top's band, 1.16 gives a 1.40:1 die (see the top's size.tcl).
-  variable aspect 1.16
+  # Core height over width, for a 1.40:1 die at the top with its 57.2 um band
+  # and 7 um channel (derived in the specification, Floorplan)
+  variable aspect 1.173
   variable core_margin 1.08
   variable halo_x 8.0
   variable halo_y 2.0
@@ -22,6 +22,8 @@ namespace eval toe {
   # H-tree's leaves to the slices then come out as long as those to the top's
   # outer taps, which stand at the die's edge (71 um against 93 from the centre).
   variable clock_pin_offset 22.0
+  # First cell behind the clock pin, the top's tap cell
+  variable pin_clock_cell BUFx24_ASAP7_75t_L
   # SRAM clock buffers hang this many levels below the root of their tree
   variable sram_clock_depth 1
   variable sram_clock_buffer BUFx12_ASAP7_75t_L

@@ -5,9 +5,12 @@ source $::env(TOE_ROOT)/flow/toe_slice/setup.tcl
 set cell_area [placeable_cell_area]
 set free_area [expr {$cell_area / $::toe::utilization}]
 set core_area $free_area
+# The height is the nearest whole row to the aspect, and the width the
+# smallest whole site that then holds the area, so the core overshoots its
+# area by less than a site's width times the height.
 for {set pass 0} {$pass < 6} {incr pass} {
-  set width [snap_up [expr {sqrt($core_area / $::toe::aspect)}] $::toe::site_width]
-  set height [snap_up [expr {$width * $::toe::aspect}] $::toe::row_height]
+  set height [expr {round(sqrt($core_area * $::toe::aspect) / $::toe::row_height) * $::toe::row_height}]
+  set width [snap_up [expr {$core_area / $height}] $::toe::site_width]
   set core [list 0 0 $width $height]
   set keepout [union_area [plan_keepouts [macro_plan $core]] $core]
   set core_area [expr {$free_area + $keepout}]

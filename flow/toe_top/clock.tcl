@@ -10,8 +10,9 @@ proc arrival {iterm} {
   return [get_property [sta_pin $iterm] arrival_max_rise]
 }
 
-# Register clock pins below a net, through the tree's buffers. The tree
-# builder's dummy loads are inverters with a free output, and count as none.
+# Register clock pins below a net, through the tree's buffers and the gates
+# of the always-on branches. The tree builder's dummy loads are inverters with
+# a free output, and count as none.
 proc tree_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -23,8 +24,8 @@ proc tree_sinks {net} {
     if {[$master isBlock] || [string match *_sram_buf [$inst getName]]} {
       continue
     }
-    if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-      set output [[$inst findITerm Y] getNet]
+    if {[regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
+      set output [[$inst findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]] getNet]
       if {$output ne "NULL"} {
         lappend sinks {*}[tree_sinks $output]
       }
@@ -75,7 +76,7 @@ set block [ord::get_db_block]
 
 # Trunk and tap buffers stay where the tree put them
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(root|branch_[a-z]+|tap_[a-z]+|[a-z]+_always)_buf$} [$inst getName]]} {
+  if {[regexp {^clk_(root|leaf_[a-z]+_[0-9]|tap_[a-z]+|[a-z]+_always)_buf$} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }

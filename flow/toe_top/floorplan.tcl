@@ -74,21 +74,26 @@ proc band_free_area {band} {
 # Scan chains cross taps only where they must. The four top taps serve the
 # ingress end, the west and east inner band and the egress end, each with its
 # region's clock gate. A gated flop is on its gate's tap wherever it stands,
-# and an always-on flop on the tap of its zone.
-proc scan_tap {flop} {
-  set clock_pin [$flop findITerm CLK]
+# and an always-on flop on the tap of its zone. A gate on an always-on branch
+# is clocked from its own zone's tap, and its flops follow it.
+proc scan_tap {inst} {
+  set clock_pin [$inst findITerm CLK]
   set clock_net [expr {$clock_pin eq "NULL" ? "NULL" : [$clock_pin getNet]}]
   if {$clock_net ne "NULL"} {
     foreach iterm [$clock_net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set tap [lsearch {ingress steer band egress} [region_gate [[$iterm getInst] getName]]]
+        set driver [$iterm getInst]
+        set tap [lsearch {ingress steer band egress} [region_gate [$driver getName]]]
         if {$tap >= 0} {
           return $tap
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+          return [scan_tap $driver]
         }
       }
     }
   }
-  return [zone_tap $flop]
+  return [zone_tap $inst]
 }
 
 proc region_gate {name} {

@@ -110,7 +110,7 @@ foreach iterm [$clock_net getITerms] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend slice_pins $iterm
-  } elseif {[string match ICG* [$master getName]]} {
+  } elseif {[string match ICG* [$master getName]] && [region_of [$inst getName]] ne ""} {
     dict set gates [region_of [$inst getName]] $iterm
   } else {
     lappend always $iterm
@@ -167,8 +167,11 @@ foreach flop [scan_flops] {
   dict set zones $tap [list [expr {min($low, $x)}] [expr {max($high, $x)}] [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr count]]
 }
 
-# Trunk: root at the die centre, a branch at the centre of each slice column
+# Trunk: root at the die centre, and at the centre of each slice column a
+# leaf buffer for each of its four leaves, stacked in adjacent rows. Each leaf
+# is then a net of its own with one load, so no leaf shares wire with another.
 set trunk_cell BUFx24_ASAP7_75t_L
+set leaf_cell BUFx12f_ASAP7_75t_L
 set root [place_clock_buffer clk_root_buf $trunk_cell $centre_x $centre_y]
 move_load [buffer_input $root] $clock_net
 set root_net [drive_net $root clk_root]
@@ -181,18 +184,28 @@ foreach side {west east} {
       lappend pins $iterm
     }
   }
-  set column_x [expr {([lindex [iterm_xy [lindex $pins 0]] 0] + [lindex [iterm_xy [lindex $pins 1]] 0]) / 2}]
-  set branch [place_clock_buffer clk_branch_${side}_buf $trunk_cell $column_x $band_centre]
-  [buffer_input $branch] connect $root_net
-  set branch_net [drive_net $branch clk_branch_$side]
-  foreach iterm $pins {
-    move_load $iterm $branch_net
+  if {[lindex [iterm_xy [lindex $pins 0]] 1] < [lindex [iterm_xy [lindex $pins 1]] 1]} {
+    set pins [lreverse $pins]
   }
-  dict set branches $side [list $branch $branch_net $pins]
+  set column_x [expr {([lindex [iterm_xy [lindex $pins 0]] 0] + [lindex [iterm_xy [lindex $pins 1]] 0]) / 2}]
+
+  # From north to south: the north slice, the outer tap, the inner tap and the south slice
+  set drivers {}
+  foreach index {0 1 2 3} {
+    set driver [place_clock_buffer clk_leaf_${side}_${index}_buf $leaf_cell $column_x \
+      [expr {$band_centre + (1 - $index) * $::toe::row_height}]]
+    [buffer_input $driver] connect $root_net
+    lappend drivers $driver
+  }
+  move_load [lindex $pins 0] [drive_net [lindex $drivers 0] clk_leaf_${side}_0]
+  move_load [lindex $pins 1] [drive_net [lindex $drivers 3] clk_leaf_${side}_3]
+  set leaf [expr {([manhattan [iterm_xy [[lindex $drivers 0] findITerm Y]] [iterm_xy [lindex $pins 0]]] + \
+    [manhattan [iterm_xy [[lindex $drivers 3] findITerm Y]] [iterm_xy [lindex $pins 1]]]) / 2}]
+  dict set branches $side [list $drivers $pins $leaf]
 }
 
-# Top taps. The first stage of a top tap is the cell that starts the slice's
-# own tree, so that all eight leaves end on the same load. A band leaf cannot
+# Top taps. A top tap is the cell that stands right behind each slice's clock
+# pin, so that all eight leaves end on the same load. A band leaf cannot
 # reach the length of a slice leaf inside its own zone, so the tap stands at
 # the point of its zone that comes nearest to that length, and the remaining
 # difference is printed.
@@ -207,14 +220,14 @@ foreach region $::toe::regions {
   set load_x [expr {$sum_x / $count}]
   set load_y [expr {$sum_y / $count}]
   set side [expr {($zone_x0 + $zone_x1) / 2 < $centre_x ? "west" : "east"}]
-  lassign [dict get $branches $side] branch branch_net pins
-  set branch_xy [iterm_xy [$branch findITerm Y]]
-  set leaf [expr {([manhattan $branch_xy [iterm_xy [lindex $pins 0]]] + [manhattan $branch_xy [iterm_xy [lindex $pins 1]]]) / 2}]
-  lassign $branch_xy branch_x branch_y
+  lassign [dict get $branches $side] drivers pins leaf
 
   # The outer taps take the north half of the band and the inner ones the
-  # south half, so that each arm of a branch carries one slice and one tap
+  # south half, each on its own leaf buffer
   set north [expr {$tap == 0 || $tap == [llength $::toe::regions] - 1}]
+  set driver [lindex $drivers [expr {$north ? 1 : 2}]]
+  set branch_xy [iterm_xy [$driver findITerm Y]]
+  lassign $branch_xy branch_x branch_y
   set best_cost 1e9
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -243,12 +256,15 @@ foreach region $::toe::regions {
   }
 
   set tap_buffer [place_clock_buffer clk_tap_${region}_buf $tap_cell [expr {[lindex $tap_xy 0] + $tap_width / 2}] [lindex $tap_xy 1]]
-  [buffer_input $tap_buffer] connect $branch_net
+  [buffer_input $tap_buffer] connect [drive_net $driver clk_leaf_${side}_[expr {$north ? 1 : 2}]]
   set tap_net [drive_net $tap_buffer clk_tap_$region]
 
-  # Gated branch: the region's gate, started beside the tap. The tree builder
+  # Gated branch: the region's gate, started beside the tap. The wrapper's
+  # ICGx1 took 116 ps at SS to drive an SRAM clock buffer and the tree's first
+  # buffer (top route 2), so the gate is sized up. The tree builder
   # moves both heads toward their registers, so the tap net runs to them.
   set gate [[dict get $gates $region] getInst]
+  $gate swapMaster [[ord::get_db] findMaster $::toe::region_gate_cell]
   lassign [legal_spot [expr {[lindex $tap_xy 0] + $tap_width}] [lindex $tap_xy 1] [microns [[$gate getMaster] getWidth]]] gate_x gate_y gate_orient
   $gate setOrient $gate_orient
   $gate setLocation [dbu $gate_x] [dbu $gate_y]
@@ -298,22 +314,20 @@ foreach region $::toe::regions {
 }
 puts "Flops clocked from a tap other than their scan zone's: $crossing"
 
-# Root, branches and leaves
-foreach name {clk_root_buf clk_branch_west_buf clk_branch_east_buf} {
-  set inst [$block findInst $name]
-  puts [format "%-20s at %7.2f %7.2f" $name {*}[inst_centre $inst]]
-}
+# Root and leaves
+set root_xy [iterm_xy [$root findITerm Y]]
 foreach side {west east} {
-  lassign [dict get $branches $side] branch branch_net pins
-  set branch_xy [iterm_xy [$branch findITerm Y]]
-  foreach iterm $pins {
-    puts [format "Leaf %-5s to %s: %6.2f um" $side [[$iterm getInst] getName] [manhattan $branch_xy [iterm_xy $iterm]]]
+  lassign [dict get $branches $side] drivers pins leaf
+  foreach driver $drivers {
+    set load [lindex [lmap iterm [[[$driver findITerm Y] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }] 0]
+    puts [format "Leaf %-22s to %-28s %6.2f um, root to leaf buffer %6.2f um" [$driver getName] \
+      "[[$load getInst] getName]/[[$load getMTerm] getName]" [manhattan [iterm_xy [$driver findITerm Y]] [iterm_xy $load]] \
+      [manhattan $root_xy [iterm_xy [buffer_input $driver]]]]
   }
 }
-puts [format "Trunk: port to root %6.2f um, root to branches %6.2f and %6.2f um" \
-  [manhattan [iterm_xy [buffer_input $root]] $port_xy] \
-  [manhattan [iterm_xy [$root findITerm Y]] [iterm_xy [buffer_input [$block findInst clk_branch_west_buf]]]] \
-  [manhattan [iterm_xy [$root findITerm Y]] [iterm_xy [buffer_input [$block findInst clk_branch_east_buf]]]]]
+puts [format "Trunk: port to root %6.2f um" [manhattan [iterm_xy [buffer_input $root]] $port_xy]]
 global_connect
 
 # The tree is built only below the taps. Without the list of nets the
@@ -321,6 +335,17 @@ global_connect
 # listed. -repair_clock_nets is left out because it works on every clock
 # net, the trunk and leaves too. CTS_ARGS replaces every other setting, so
 # the platform's are repeated here.
+# Gates on the always-on branches, and any gate below another, get trees of their own
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [region_of [$inst getName]] eq ""} {
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net ne "NULL"} {
+      lappend gated_nets [$gated_net getName]
+    }
+  }
+}
+puts "Clock nets below gates: [llength $gated_nets]"
+
 set cts_args [list -clk_nets [concat $tree_nets $gated_nets] -sink_clustering_enable]
 append_env_var cts_args CTS_BUF_DISTANCE -distance_between_buffers 1
 append_env_var cts_args CTS_CLUSTER_SIZE -sink_clustering_size 1

@@ -7,8 +7,8 @@ namespace eval toe {
   variable core_margin 1.08
   variable halo_x 4.0
   variable halo_y 2.0
-  # Exactly two keep-outs, so the channel between slice columns holds no rows
-  variable channel 8.0
+  # Narrower than two keep-outs, so the channel between slice columns holds no rows
+  variable channel 7.0
   # Shortest row between two SRAM keep-outs that still gets tap cells
   variable shortest_row 15.0
   variable slice toe_slice
@@ -19,6 +19,8 @@ namespace eval toe {
   # Setup and hold margin of the timing round on the routed database, ps
   variable eco_margin 10.0
   variable pin_layer M5
+  # Region gates, sized up from the wrapper's ICGx1 by the H-tree script
+  variable region_gate_cell ICGx4_ASAP7_75t_R
 }
 
 foreach library {floorplan pins scan clock eco} {

@@ -1,8 +1,9 @@
 // One slice of the ordering engine: four class queues, the rule table, the window matrix and the epoch unit.
-// Every input is caught in a port register on the always-on clock. A descriptor either enters the insertion
-// stage at once, when its queue has nothing spilled and its window has room, or is spilled into its queue's
-// SRAM. The core sits behind one root clock gate, which opens for the next edge whenever a port register
-// holds work, the core is busy, or the slice is in reset or in the rule sweep.
+// Every input is caught in a port register on the always-on branch, the wide ones behind a gate that opens
+// with their valid. A descriptor either enters the insertion stage at once, when its queue has nothing
+// spilled and its window has room, or is spilled into its queue's SRAM. The core sits behind one root clock
+// gate, which opens for the next edge whenever a port register holds work, the core is busy, or the slice is
+// in reset or in the rule sweep.
 module toe_slice #(
     parameter int WINDOW_DEPTH = 6
 ) (
@@ -46,6 +47,8 @@ module toe_slice #(
     logic        reset_n;
     logic        clk_core;
     logic        gate_enable;
+    logic        clk_port;
+    logic        port_enable;
 
     logic        in_valid;
     logic [47:0] in_data;
@@ -116,21 +119,36 @@ module toe_slice #(
         if (!reset_n) begin
             in_valid <= 1'b0;
             in_mark <= 1'b0;
-            stamp_count <= 16'd0;
             lane_room <= 2'd0;
             grant <= 8'd0;
         end else begin
             in_valid <= st_valid;
             in_mark <= st_mark;
-            if (st_valid) begin
-                stamp_count <= stamp_count + 16'd1;
-            end
             lane_room <= is_room;
             grant <= crd_grant;
         end
     end
 
-    always_ff @(posedge core_clk) begin
+    // The descriptor and stamp registers are clocked only in the cycle of st_valid or st_mark, and in reset
+    // so that stamp_count clears. A marker alone also loads in_stamp, which its record reads.
+    assign port_enable = !reset_n | st_valid | st_mark;
+
+    toe_clock_gate u_port_gate (
+        .clk         (core_clk),
+        .enable      (port_enable),
+        .test_enable (scan_en),
+        .gated_clk   (clk_port)
+    );
+
+    always_ff @(posedge clk_port) begin
+        if (!reset_n) begin
+            stamp_count <= 16'd0;
+        end else if (st_valid) begin
+            stamp_count <= stamp_count + 16'd1;
+        end
+    end
+
+    always_ff @(posedge clk_port) begin
         in_data <= st_data;
         in_credit <= st_credit;
         in_drained <= st_drained[3:1];
@@ -231,6 +249,7 @@ module toe_slice #(
         .clk_always     (core_clk),
         .clk_core       (clk_core),
         .rst_n          (reset_n),
+        .scan_en        (scan_en),
         .cfg_valid      (cfg_valid),
         .cfg_write      (cfg_write),
         .cfg_row        (cfg_row),
@@ -252,6 +271,7 @@ module toe_slice #(
         .clk              (clk_core),
         .clk_always       (core_clk),
         .rst_n            (reset_n),
+        .scan_en          (scan_en),
         .stage_load       (stage_load),
         .stage_refill     (move_any),
         .stage_queue_in   (stage_queue),
@@ -289,6 +309,7 @@ module toe_slice #(
     toe_slice_epoch u_epoch (
         .clk            (core_clk),
         .rst_n          (reset_n),
+        .scan_en        (scan_en),
         .in_valid       (in_valid),
         .in_mark        (in_mark),
         .in_fence       (in_data[35]),
@@ -313,6 +334,7 @@ module toe_slice #(
     toe_slice_span u_span (
         .clk          (core_clk),
         .rst_n        (reset_n),
+        .scan_en      (scan_en),
         .hold_request (!cfg_ready),
         .next_stamp   (stamp_count),
         .in_valid     (in_valid),

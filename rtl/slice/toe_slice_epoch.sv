@@ -1,4 +1,4 @@
-// Markers, pending fences, drain epochs and the epoch links, all on the always-on clock.
+// Markers, pending fences, drain epochs and the epoch links, all on the always-on branch.
 // Each marker opens a record with the number of live entries older than it, and the record counts down
 // as those entries leave the issue register. The own drain epoch counts the records that reached zero,
 // in marker order. A pending fence keeps its marker number and is released once every slice outside its
@@ -6,6 +6,7 @@
 module toe_slice_epoch (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic         in_valid,
     input  logic         in_mark,
@@ -51,8 +52,25 @@ module toe_slice_epoch (
     logic        alloc_found;
     logic [7:0]  new_index;
 
-    // link registers
-    always_ff @(posedge clk) begin
+    logic        clk_link;
+    logic        clk_record;
+    logic        clk_fence;
+    logic        link_enable;
+    logic        record_enable;
+    logic        fence_enable;
+
+    // The link registers load only when a neighbour's epoch has moved. The compare sits on the link inputs,
+    // which arrive from another slice's tap, so it takes from their port budget.
+    assign link_enable = !rst_n | (eph_in != horizontal_link) | (epv_in != vertical_link);
+
+    toe_clock_gate u_link_gate (
+        .clk         (clk),
+        .enable      (link_enable),
+        .test_enable (scan_en),
+        .gated_clk   (clk_link)
+    );
+
+    always_ff @(posedge clk_link) begin
         if (!rst_n) begin
             horizontal_link <= 16'd0;
             vertical_link <= 8'd0;
@@ -65,8 +83,19 @@ module toe_slice_epoch (
     assign eph_out = {vertical_link, own_epoch};
     assign epv_out = {horizontal_link[7:0], own_epoch};
 
+    // Counts and marker records move only on an arrival, a marker, a departure or a record that reached zero.
+    assign record_pop = record_valid[record_head] & (record_count[record_head] == 10'd0);
+    assign record_enable = !rst_n | in_valid | in_mark | leave_valid | record_pop;
+
+    toe_clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (record_enable),
+        .test_enable (scan_en),
+        .gated_clk   (clk_record)
+    );
+
     // live entries, counted from the edge after the input register
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_record) begin
         if (!rst_n) begin
             live_count <= 10'd0;
             markers_seen <= 8'd0;
@@ -85,9 +114,7 @@ module toe_slice_epoch (
         assign record_older[k] = !distance[15] & (distance != 16'd0);
     end
 
-    assign record_pop = record_valid[record_head] & (record_count[record_head] == 10'd0);
-
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_record) begin
         if (!rst_n) begin
             record_valid <= 8'd0;
             record_head <= 3'd0;
@@ -111,7 +138,7 @@ module toe_slice_epoch (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_record) begin
         for (int k = 0; k < 8; k++) begin
             if (in_mark && (record_tail == k[2:0])) begin
                 record_stamp[k] <= in_stamp;
@@ -151,7 +178,17 @@ module toe_slice_epoch (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // fence records
+    assign fence_enable = in_valid & in_fence;
+
+    toe_clock_gate u_fence_gate (
+        .clk         (clk),
+        .enable      (fence_enable),
+        .test_enable (scan_en),
+        .gated_clk   (clk_fence)
+    );
+
+    always_ff @(posedge clk_fence) begin
         for (int k = 0; k < 8; k++) begin
             if (fence_alloc[k]) begin
                 fence_stream[8*k +: 8] <= in_stream;

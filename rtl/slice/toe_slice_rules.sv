@@ -6,6 +6,7 @@ module toe_slice_rules (
     input  logic        clk_always,
     input  logic        clk_core,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        cfg_valid,
     input  logic        cfg_write,
@@ -32,6 +33,9 @@ module toe_slice_rules (
     logic        sweep_active;
     logic [5:0]  sweep_row;
 
+    logic        clk_config;
+    logic        config_enable;
+
     logic        sram_enable;
     logic        sram_write;
     logic [5:0]  sram_address;
@@ -46,14 +50,26 @@ module toe_slice_rules (
         end
     end
 
-    always_ff @(posedge clk_always) begin
+    // The request and answer data are clocked only in the cycle of cfg_valid, when the answer loads, and in
+    // reset. cfg_valid comes straight from the port, so a request to a sleeping slice is still caught.
+    assign config_enable = !rst_n | cfg_valid | access_read;
+
+    toe_clock_gate u_config_gate (
+        .clk         (clk_always),
+        .enable      (config_enable),
+        .test_enable (scan_en),
+        .gated_clk   (clk_config)
+    );
+
+    always_ff @(posedge clk_config) begin
         request_write <= cfg_write;
         request_row <= cfg_row;
         request_data <= cfg_wdata;
     end
 
-    // reset sweep, every row strict
-    always_ff @(posedge clk_always) begin
+    // Reset sweep, every row strict. It runs on the core clock, whose gate is open in reset and while the
+    // sweep is active.
+    always_ff @(posedge clk_core) begin
         if (!rst_n) begin
             sweep_active <= 1'b1;
             sweep_row <= 6'd0;
@@ -114,7 +130,7 @@ module toe_slice_rules (
         end
     end
 
-    always_ff @(posedge clk_always) begin
+    always_ff @(posedge clk_config) begin
         if (!rst_n) begin
             cfg_rdata <= 28'd0;
         end else if (access_read) begin

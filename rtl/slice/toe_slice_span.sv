@@ -2,6 +2,7 @@
 module toe_slice_span (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        hold_request,
 
     input  logic [15:0] next_stamp,
@@ -17,8 +18,20 @@ module toe_slice_span (
     logic [15:0] block_busy;
     logic [3:0]  current;
     logic        span_near;
+    logic        clk_count;
+    logic        count_enable;
 
-    always_ff @(posedge clk) begin
+    // block counters
+    assign count_enable = !rst_n | in_valid | leave_valid;
+
+    toe_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (count_enable),
+        .test_enable (scan_en),
+        .gated_clk   (clk_count)
+    );
+
+    always_ff @(posedge clk_count) begin
         for (int k = 0; k < 16; k++) begin
             if (!rst_n) begin
                 block_count[k] <= 10'd0;

@@ -9,6 +9,7 @@ module toe_slice_window #(
     input  logic         clk,
     input  logic         clk_always,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic         stage_load,
     input  logic         stage_refill,
@@ -112,6 +113,9 @@ module toe_slice_window #(
     logic [15:0]      select_stamp;
 
     logic [4:0]       unused_bits;
+
+    logic             clk_credit;
+    logic             credit_enable;
 
     assign unused_bits = {stage_entry[54], rule_data[27:24]};
 
@@ -388,7 +392,17 @@ module toe_slice_window #(
         end
     end
 
-    always_ff @(posedge clk_always) begin
+    // Credit outputs. With the window empty and no grant, both registers go to zero and then stay there.
+    assign credit_enable = !rst_n | busy | (|grant) | (|crd_want) | (|crd_back);
+
+    toe_clock_gate u_credit_gate (
+        .clk         (clk_always),
+        .enable      (credit_enable),
+        .test_enable (scan_en),
+        .gated_clk   (clk_credit)
+    );
+
+    always_ff @(posedge clk_credit) begin
         if (!rst_n) begin
             crd_want <= 8'd0;
             crd_back <= 8'd0;

@@ -7,6 +7,7 @@ module toe_credit #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_en,
     input  logic              open,
 
     input  logic [1:0]        return_valid,
@@ -53,6 +54,10 @@ module toe_credit #(
     logic [7:0][2:0]       backs_now;
     logic [7:0]            return_now;
 
+    logic                  clk_credit;
+    logic                  credit_busy;
+    logic [2:0]            grant_tail;
+
     // Captured slice and fabric inputs
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -64,7 +69,34 @@ module toe_credit #(
         end
     end
 
+    // The counts, the captured wants and backs and the grant state move only while a slice wants or returns a
+    // credit, the fabric returns one, a descriptor is steered or the decoder asks. Gaps run out within
+    // GRANT_GAP cycles of the last grant, so grant_tail keeps the gate open that long.
     always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            grant_tail <= 3'd0;
+        end else if (|grant_now) begin
+            grant_tail <= 3'(GRANT_GAP);
+        end else if (grant_tail != 3'd0) begin
+            grant_tail <= grant_tail - 3'd1;
+        end
+    end
+
+    always_comb begin
+        credit_busy = (grant_tail != 3'd0) | (|returned) | (|steer_valid) | credit_request | (|crd_want) | (|crd_back);
+        for (int k = 0; k < 4; k++) begin
+            credit_busy = credit_busy | (|want[k]) | (|back[k]);
+        end
+    end
+
+    toe_clock_gate u_credit_gate (
+        .clk         (clk),
+        .enable      (!rst_n | credit_busy),
+        .test_enable (scan_en),
+        .gated_clk   (clk_credit)
+    );
+
+    always_ff @(posedge clk_credit) begin
         for (int k = 0; k < 4; k++) begin
             if (!rst_n) begin
                 want[k] <= 8'd0;
@@ -140,7 +172,7 @@ module toe_credit #(
     end
 
     // Counts
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_credit) begin
         for (int queue = 0; queue < 8; queue++) begin
             if (!rst_n) begin
                 free_credits[queue] <= 8'd0;
@@ -155,7 +187,7 @@ module toe_credit #(
     end
 
     // Grant register, pointers and gaps
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_credit) begin
         for (int queue = 0; queue < 8; queue++) begin
             if (!rst_n) begin
                 pointer[queue] <= 2'd0;

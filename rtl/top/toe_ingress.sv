@@ -9,6 +9,7 @@ module toe_ingress #(
     input  logic        clk_always,
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        open,
 
     input  logic        ig_valid,
@@ -85,6 +86,9 @@ module toe_ingress #(
     logic [17:0]      bypass_data;
     logic [17:0]      read_resolved;
 
+    logic             clk_capture;
+    logic             capture_enable;
+
     function automatic logic [2:0] after_pop(input logic [2:0] ahead, input logic popped);
         if (popped && (ahead != 3'd0)) begin
             return ahead - 3'd1;
@@ -136,10 +140,28 @@ module toe_ingress #(
         end
     end
 
-    always_ff @(posedge clk_always) begin
+    // Skid and I1 data load only from an accepted descriptor or a skid entry moving up. The enable comes
+    // from the port's own handshake, so a descriptor to a sleeping ingress end is still caught.
+    assign capture_enable = accept | skid_any;
+
+    toe_clock_gate u_capture_gate (
+        .clk         (clk_always),
+        .enable      (capture_enable),
+        .test_enable (scan_en),
+        .gated_clk   (clk_capture)
+    );
+
+    always_ff @(posedge clk_capture) begin
         for (int slot = 0; slot < 2; slot++) begin
             if (skid_push && (skid_write_slot == slot[0])) begin
                 skid_data[slot] <= lane_data;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_always) begin
+        for (int slot = 0; slot < 2; slot++) begin
+            if (skid_push && (skid_write_slot == slot[0])) begin
                 skid_ahead[slot] <= new_ahead;
             end else begin
                 skid_ahead[slot] <= after_pop(skid_ahead[slot], other_pop);
@@ -148,12 +170,18 @@ module toe_ingress #(
     end
 
     // I1 register
-    always_ff @(posedge clk_always) begin
+    always_ff @(posedge clk_capture) begin
         if (i1_free && skid_any) begin
             i1_data <= skid_data[skid_head];
-            i1_ahead <= after_pop(skid_ahead[skid_head], other_pop);
         end else if (i1_free && accept) begin
             i1_data <= lane_data;
+        end
+    end
+
+    always_ff @(posedge clk_always) begin
+        if (i1_free && skid_any) begin
+            i1_ahead <= after_pop(skid_ahead[skid_head], other_pop);
+        end else if (i1_free && accept) begin
             i1_ahead <= new_ahead;
         end else begin
             i1_ahead <= after_pop(i1_ahead, other_pop);

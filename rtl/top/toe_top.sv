@@ -161,6 +161,7 @@ module toe_top (
         .clk_always       (core_clk),
         .clk              (ingress_clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .open             (open),
         .ig_valid         (ig0_valid),
         .ig_ready         (ig0_ready),
@@ -196,6 +197,7 @@ module toe_top (
         .clk_always       (core_clk),
         .clk              (ingress_clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .open             (open),
         .ig_valid         (ig1_valid),
         .ig_ready         (ig1_ready),
@@ -256,6 +258,7 @@ module toe_top (
     toe_credit u_credit (
         .clk            (core_clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .open           (open),
         .return_valid   ({eg1_crd_valid, eg0_crd_valid}),
         .return_class   ({eg1_crd_class, eg0_crd_class}),
