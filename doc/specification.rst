@@ -580,14 +580,84 @@ the port wire and counted in the top's hold-buffer share.
 Power grid and IR drop
 ----------------------
 
-The slice grid has M1 and M2 rails and M5 straps, with its supply pins on M5. The top has an M8 and M9 mesh,
-fed at an assumed 50 um bump pitch with each bump's pad footprint, and via stacks down to the slices' M5
-pins and to the band's own rails and straps.
+The slice grid has M1 and M2 rails and M5 straps, with its supply pins on M5. The top has an M8 and M9 mesh
+over the whole die, fed at bumps, and via stacks down to the slices' M5 pins and to the band's own rails and
+straps.
 
 The static IR limit of 3% is shared between the levels, since a cell in a slice sees the top's drop to its
 M5 pin plus the slice's own drop. The slice gets 1.0% and the top 2.0%, which is 7 mV and 14 mV at the
 typical corner's 0.7 V. The top takes the larger share because its mesh carries the whole engine's current
 from the bumps down through M5, while a slice spreads its own current over a short grid fed at many M5 pins.
+
+Bumps
+~~~~~
+
+Each net's bumps lie on a 50 um square grid, which is a package assumption. The VSS grid is offset from the
+VDD grid by 25 um in x and in y, so every VSS bump sits in the middle of four VDD bumps. The array is placed
+from the die area and centred on it, with every pad inside the die. On the 211 x 296 um die that gives 24
+bumps a net, as it does on the earlier 213 x 294 um die. A pad is taken as a 16 um square. Each bump is a
+pin of the top's LEF on M9, made of its own net's M9 straps that lie wholly under the pad, cut to the pad's
+height, so that no pin shape is wider than a strap. A pad covers two or three straps of its net. Sign-off feeds the grid at exactly these
+pins, and the full M9 straps are no longer pins.
+
+Mesh and stacks
+~~~~~~~~~~~~~~~
+
+Pitches are those of one VDD and VSS pair. Every layer alternates the two nets.
+
+=============  =========================================  ==========  ============  ==========
+layer          place                                      width, um   spacing, um   pitch, um
+=============  =========================================  ==========  ============  ==========
+M9             whole die, vertical                        2.0         1.0           6.0
+M8             band and channels, horizontal              0.576       0.624         5.4
+M8             each slice, a pair on its middle row       0.576       0.624         2.4
+M5             band, vertical                             0.12        0.072         5.4
+M1, M2         band rails                                 0.018                     0.54
+=============  =========================================  ==========  ============  ==========
+
+M9 is 2.0 um wide because that is the deck's widest M9 shape, and a wide M9 strap needs 1.0 um to the next
+one. M8 is held at 0.576 um because a stack from M5 to M8 leaves an M6 pad as tall as the M8 strap is wide,
+and the deck allows no M6 shape over 0.64 um across. The cuts of V5 to V8 use wider pitches than pdngen's
+own, for the deck's via spacing rules.
+
+A stack stands wherever an M8 strap crosses one of its net's slice pins. A slice has 19 pins a net and 48
+straps a net over it, so it gets about 910 stacks a net (about 210 on the earlier 10.8 um pitch). The M6 and
+M7 pads of the stacks are 0.12 um wide and sit only on the slices' pin columns. M7 between the columns stays
+free for the H-tree trunks, and about 37% of the M6 tracks cross a slice without meeting a pad (86% before).
+
+The slice straps are dense and centred because of the way sign-off loads a hardened block. Its drop analysis
+joins the midpoints of the slice's supply pins into one node and draws the slice's whole current (54.7 mA a
+net) there, so the M5 between a pin's midpoint and the nearest stack carries about 2.9 mA. That M5 is 0.12 um
+wide, about 3.9 ohm a micron. On the earlier grid the nearest stack was 2.9 um away, and this M5 alone spent
+24 to 30 mV of the 36 mV (VDD) and 39 mV (VSS) that sign-off read. A pair that straddles the middle row puts
+a stack of each net about 0.5 um from the midpoint in every orientation of the slice, and the 2.4 um pitch
+shares each pin's current between several stacks.
+
+Expected drop
+~~~~~~~~~~~~~
+
+The split below is an estimate. We built the grid on the routed top of the last run, which still has the
+earlier outline, and solved it with OpenROAD's analyze_power_grid, with the kit's sheet and cut resistances as
+sign-off takes them, each instance's power from sign-off's power report, each 128x64 SRAM at its table power
+plus 1.4 mW, and each slice at the 38.3 mW of its own run. The split follows the largest current from the
+worst load up to a bump. It rests on the abstract of the slice and on typical-only SRAM models.
+
+================================================  ========  ========
+level                                             VDD, mV   VSS, mV
+================================================  ========  ========
+M9, from the pads                                 6.6       6.3
+V8                                                0.3       0.3
+M8                                                0.6       1.0
+stacks (V5, M6, V6, M7, V7)                       6.7       5.3
+slice pins (M5 from the stacks to the midpoint)   3.0       5.6
+worst load                                        u_slice1  u_slice2
+total                                             17.1      18.2
+share of 0.7 V                                    2.4%      2.6%
+================================================  ========  ========
+
+Both nets are over the 2.0% share by 3 to 4 mV. The M9 part comes from the slice row that lies 25 um from
+its own net's bump rows, which happens for one slice row of each net, and the slice pin part comes from the
+point load above. The parts add up to the drop along the path within 0.2 mV.
 
 SRAM power for IR is 1.4 mW for a 128x64 and 0.5 mW for the 64x28 at 850 MHz (est.), so a slice's SRAMs draw
 4 x 1.4 + 0.5 = 6.1 mW and the top's 5.6 mW, about 30 mW for the engine. Standard-cell power comes from the

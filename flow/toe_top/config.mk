@@ -50,6 +50,8 @@ export MACRO_PLACE_HALO = 4 2
 export MACRO_ROWS_HALO_X = 4
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+# Bumps are cut from the M9 straps, so they are made after pdngen
+export POST_PDN_TCL = $(LEVEL_DIR)/bumps.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

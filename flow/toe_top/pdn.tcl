@@ -1,5 +1,5 @@
-# toe_top power grid: M1 and M2 rails and M5 straps in the band, an M8 and M9
-# mesh over the die, and via stacks from M8 to the slices' M5 supply pins
+# toe_top power grid: an M8 and M9 mesh fed at the bumps, with via stacks down
+# to the slices' M5 supply pins, and M1 and M2 rails and M5 straps in the band
 source $::env(TOE_ROOT)/flow/toe_top/setup.tcl
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -8,23 +8,31 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Band and mesh
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 # A stack from M5 to M8 leaves an M6 pad as tall as the M8 strap is wide, and
 # the deck bars M6 shapes over 0.64 um across (M6.W.2)
-add_pdn_stripe -grid core -layer M8 -width 0.576 -spacing 0.624 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 0.576 -spacing 0.624 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Wider cut pitches than pdngen's own, for the spacing rules of V5 to V8
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Slices: stacks from the mesh down to their M5 pins
+# Slices: their own M8 straps and stacks down to the M5 pins
+# Sign-off loads each slice pin at its midpoint, so a VDD and a VSS strap
+# straddle the slice's middle row in every orientation, and the pairs repeat
+# every 2.4 um so that several stacks share each pin's current.
+set slice_height [microns [[[ord::get_db] findMaster $::toe::slice] getHeight]]
+set slice_pitch 2.4
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $::toe::slice -orient {R0 MX MY R180}
+add_pdn_stripe -grid slices -layer M8 -width 0.576 -spacing 0.624 -pitch $slice_pitch \
+  -offset [expr {fmod($slice_height / 2 - 0.6, $slice_pitch)}]
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Tables: their M4 rails meet the band's M5 straps
 define_pdn_grid -name tables -voltage_domains CORE -macro -cells $::toe::table_sram -orient {R0 MX MY R180}
