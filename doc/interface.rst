@@ -168,7 +168,9 @@ descriptor, credit or packet is accepted before then.
 -------------------
 
 Every input is captured in a port register on the always-on branch of the slice clock, and every output
-comes from a register, so each crossing between top and slice is one register to one register.
+comes from a register, so each crossing between top and slice is one register to one register. The valid
+inputs (``st_valid``, ``st_mark``, ``cfg_valid``) and the epoch links also open the clock gates of the
+registers that they load, in the same cycle, so those registers capture on the first edge.
 
 ==============  =====  =====  =======================================================================
 port            dir    width  description

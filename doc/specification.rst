@@ -564,6 +564,16 @@ Q and an output buffer, about 115 ps, against 441 ps. We give the outside the la
 routes, the tap spread and the OCV all fall there. An epoch link, slice to slice, uses both slice shares,
 about 115 + 70 ps, plus the link wire across the 8 um channel or the 35 um band, well within the period.
 
+A few port inputs end on a clock gate's enable rather than on a register: ``st_valid``, ``st_mark``,
+``cfg_valid``, ``eph_in`` and ``epv_in[7:0]`` in the slice, ``ig*_valid`` at the top, and the 64 bits of
+``crd_want`` and ``crd_back`` into the top's credit gate. A gate's clock pin stands ahead of the tree below
+it, about 100 to 200 ps before the mean register arrival that the budget counts from, and the gate wants
+about 55 ps of enable setup, so these paths have about 150 to 250 ps less than a register input. After the
+tree of the first rebuild (est.), the slice's port gate had 65.6 ps and its epoch link gate 25.0 ps of slack
+at SS, the link gate's 24-bit compare being the slice's worst endpoint. The top's credit gate takes its
+steering term from the registered I2 valid bits, because the steering decision itself comes from the
+context read and would miss the early gate.
+
 For hold, the minimum of -20 ps covers the cross-tap OCV at FF (about 20 ps, see Clock budgets) with no
 credit taken for the top register's clock to Q or the wire. The 8 ps of hold uncertainty is set on the clock
 in the SDC, so it is not repeated in the minimum. The slice meets this on its own, with hold buffers on the

@@ -1,4 +1,4 @@
-// Egress credits per lane and class, on the always-on clock. Returns from the fabric are counted once
+// Egress credits per lane and class, behind a gate on the always-on branch. Returns from the fabric are counted once
 // eg*_crd_ready is high. A descriptor takes a credit at steering only when one is free and no older
 // descriptor of its lane and class still waits for one; otherwise it waits in its slice, and we send late
 // credits on crd_grant to the wanting slices in turn. The decoder takes lane 1 completion credits for answers.
@@ -14,6 +14,7 @@ module toe_credit #(
     input  logic [1:0][1:0]   return_class,
     output logic [1:0]        return_ready,
 
+    input  logic [1:0]        steer_pending,
     input  logic [1:0]        steer_valid,
     input  logic [1:0][1:0]   steer_class,
     output logic [1:0][3:0]   available,
@@ -70,8 +71,9 @@ module toe_credit #(
     end
 
     // The counts, the captured wants and backs and the grant state move only while a slice wants or returns a
-    // credit, the fabric returns one, a descriptor is steered or the decoder asks. Gaps run out within
-    // GRANT_GAP cycles of the last grant, so grant_tail keeps the gate open that long.
+    // credit, the fabric returns one, a descriptor waits in I2 or the decoder asks. Gaps run out within
+    // GRANT_GAP cycles of the last grant, so grant_tail keeps the gate open that long. The enable takes the
+    // registered I2 valid bits rather than the steering decision, which comes late from the context read.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             grant_tail <= 3'd0;
@@ -83,7 +85,7 @@ module toe_credit #(
     end
 
     always_comb begin
-        credit_busy = (grant_tail != 3'd0) | (|returned) | (|steer_valid) | credit_request | (|crd_want) | (|crd_back);
+        credit_busy = (grant_tail != 3'd0) | (|returned) | (|steer_pending) | credit_request | (|crd_want) | (|crd_back);
         for (int k = 0; k < 4; k++) begin
             credit_busy = credit_busy | (|want[k]) | (|back[k]);
         end

@@ -1,5 +1,6 @@
 // Ingress lane of toe_top. A descriptor from the pins lands in I1, or in the two-entry skid buffer behind it
-// when I1 is full, and both sit on the always-on clock, so we capture it even while the ingress end sleeps.
+// when I1 is full, and both sit on the always-on branch, their data behind a gate that the lane's accept
+// opens, so we capture it even while the ingress end sleeps.
 // I1 reads the context row into I2, where the descriptor waits until steering takes it and the incremented
 // ingress sequence is written back. Every entry counts the descriptors of the other lane that were accepted
 // before it and are still held here, so that a fence can wait until that count is zero.

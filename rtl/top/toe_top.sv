@@ -1,6 +1,7 @@
 // Kastelruth-TOE engine: two ingress lanes, steering, credits, four slices, merge, egress and the decoder.
 // The top's logic runs in four gated regions (ingress end, west and east inner band, egress end) beside an
-// always-on branch that holds the ingress capture, the credit counts, the sweep and the gate enables.
+// always-on branch that holds the ingress valid and skid control, the sweep and the gate enables, with the
+// ingress data capture and the credit counts behind gates of their own on that branch.
 module toe_top (
     input  logic        core_clk,
     input  logic        core_rst_n,
@@ -263,6 +264,7 @@ module toe_top (
         .return_valid   ({eg1_crd_valid, eg0_crd_valid}),
         .return_class   ({eg1_crd_class, eg0_crd_class}),
         .return_ready   ({eg1_crd_ready, eg0_crd_ready}),
+        .steer_pending  (i2_valid),
         .steer_valid    (steer_go),
         .steer_class    (steer_class),
         .available      (credit_available),
