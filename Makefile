@@ -4,16 +4,19 @@ LEVELS := toe_slice toe_top
 
 .PHONY: ci ci-flow ci-early model
 
-# CI: the source checks of each level and the flow stage run side by side, four
-# threads each. The early sign-off needs the slice that ci-flow placed.
+# CI: the source checks of each level and the flow stage run side by side. The
+# top's mutant check is the longest job (about 11 minutes alone), so it gets six
+# threads and the slice's two. The early sign-off needs the slice that ci-flow placed.
 CI_SIGNOFF := $(addprefix ci-signoff-,$(LEVELS))
+CI_SIGNOFF_CORES_toe_top := 6
+CI_SIGNOFF_CORES_toe_slice := 2
 .PHONY: $(CI_SIGNOFF) ci-flow-early
 
 ci:
 	$(MAKE) -k -j3 $(CI_SIGNOFF) ci-flow-early
 
 $(CI_SIGNOFF): ci-signoff-%:
-	signoff run signoff/$*.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_$*
+	signoff run signoff/$*.toml -j $(CI_SIGNOFF_CORES_$*) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$*
 
 ci-flow-early:
 	$(MAKE) ci-flow
@@ -157,13 +160,7 @@ views-toe_top: eco-toe_top
 	$(call level_views,toe_top,6_final.odb,fast)
 
 handoff: views-toe_slice views-toe_top
-	for level in $(LEVELS); do \
-	    mkdir -p $(HANDOFF)/$$level && \
-	    results=$(FLOW_BUILD)/$$level/results/asap7/$$level/base && \
-	    cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $(HANDOFF)/$$level/ && \
-	    cp $(FLOW_BUILD)/$$level/abstract/$$level.lef $(FLOW_BUILD)/$$level/abstract/$${level}_*.lib $(HANDOFF)/$$level/ && \
-	    cp constraints/$${level}_*.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
+	scripts/handoff.sh $(FLOW_BUILD) $(HANDOFF) $(SIGNOFF_OUT)
 
 # The project's own scripts, on the sign-off outputs of both levels: flat
 # timing in both modes at SS and FF, and the targets that the command does not

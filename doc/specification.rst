@@ -706,3 +706,38 @@ idle       clock running with no traffic, for idle power
 
 The design review table in the Kastelruth-TOE design review maps every review finding to one of these
 runs or to a flow run. None of them has been run on the engine's RTL yet.
+
+Known risks
+-----------
+
+Each risk of the requirements is listed with the figure that closes it and the run that measured it. The
+timing figures come from flat timing across both levels with the SRAMs' typical-only views (est.), on the
+layouts of ``top sign-off 2`` and ``slice sign-off 2``. The tap-pair figures come from the tap-pair table
+of ``scripts/flat_timing.tcl``, run on those layouts for ``func`` at SS and FF only, so shift mode is not
+covered by them.
+
+=========================================  ===================================================================
+risk                                       status
+=========================================  ===================================================================
+select loop with SLVT capped at 25%        closed at ``WINDOW_DEPTH`` 6 with no SLVT cell (0% SLVT,
+                                           ``project scripts 2``). The worst setup path of the engine is in a
+                                           slice window at 4.6 ps at SS. Depths above 6 are not built.
+setup against hold on cross-tap paths      closed. The worst cross-tap hold is 10.4 ps at FF (top tap to top
+                                           tap, 34.3 ps slice to top, 40.0 ps top to slice, 78.6 ps on the
+                                           epoch links) and the worst setup 14.9 ps at SS (top tap to top tap).
+                                           OCV on the unshared tree is at most 106 ps at SS and 66 ps at FF,
+                                           late minus early over both sides.
+root-level gates on the unshared paths     gating checks met. The region gate enables keep 108.8 ps of setup
+                                           at SS and 152.4 ps of hold at FF, the slice root gates 288.6 ps
+                                           and 182.3 ps. The idle target is still open at 18.54% against 15%
+                                           (``project scripts 2``), so what the gating costs at these paths
+                                           after the rebuild is not known yet.
+steering to all four slices                closed on timing. From the steering tap the worst setup slack at
+                                           SS to slices 0, 1, 2 and 3 is 578.0, 594.7, 598.5 and 544.9 ps.
+                                           The testbench's latency run measured 12 cycles against the bound
+                                           of 14.
+=========================================  ===================================================================
+
+The hold buffers on the cross-tap paths sit on the slice side. The top-to-slice pairs carry 1,924 slice
+hold buffers and 4 top ones on their worst hold paths, the epoch links 344, all in the slices, and the
+slice-to-top pairs none. Every figure here must be read again from the closure layouts.

@@ -2259,6 +2259,170 @@ module toe_tb;
         wait_credits_settled();
     endtask
 
+    // Slot cases. Each case puts the entry under test at depths 0 to 5 of every window of slice 0, which is
+    // every slot at the built depth of 6. Stream U's entries in class b wait behind U's uncredited head in
+    // class d, so the next entry of class b lands at depth k. Eleven entries of stream T fill window x and
+    // spill at any window depth from 6 to 10.
+    function automatic logic [7:0] slot_stream(int group);
+        return {1'b0, 5'(28 + group), 2'd0};
+    endfunction
+
+    function automatic logic still_pending(logic [63:0] d);
+        foreach (pending[d[63:56]][i])
+            if (carried(pending[d[63:56]][i].desc) == carried(d))
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    task automatic slot_rules(logic [27:0] rule_s, logic [27:0] rule_v);
+        for (int l = 0; l < 2; l++)
+            for (int q = 0; q < 4; q++)
+                withhold[l][q] = 1'b0;
+        send_config(4'd0, slot_stream(0), 28'd0, 8'd0, 2'd0);
+        send_config(4'd0, slot_stream(1), rule_s, 8'd0, 2'd0);
+        send_config(4'd0, slot_stream(2), 28'd0, 8'd0, 2'd0);
+        send_config(4'd0, slot_stream(3), rule_v, 8'd0, 2'd0);
+        wait_drained(300, "slot rules");
+    endtask
+
+    task automatic slot_prefix(logic [1:0] b, logic [1:0] d, int depth);
+        send_desc(make_desc(slot_stream(2), d, 1'b0, 1'b0, 1'b0, 16'd0));
+        for (int i = 0; i < depth; i++)
+            send_desc(make_desc(slot_stream(2), b, 1'b0, 1'b0, 1'b0, 16'd0));
+    endtask
+
+    // Overrides against a refilled entry. Entry J of stream S in class b carries ro or ido and waits for
+    // its credit. The older entry X of S is spilled in class x behind T's entries, and entry Z of stream V
+    // enters right after J with the opposite override bits in V's row. Once J has its credit and X is
+    // refilled, J must pass X when S's row lets it and must wait for X when it does not.
+    task automatic run_slot_overrides();
+        for (int round = 0; round < 96; round++) begin
+            logic [1:0] b;
+            logic [1:0] x;
+            logic [1:0] d;
+            int depth;
+            logic use_ro;
+            logic passes;
+            logic [27:0] override;
+            logic [63:0] entry_j;
+            b = 2'(round / 24);
+            x = b + 2'd1;
+            d = b + 2'd2;
+            depth = (round / 4) % 6;
+            use_ro = round[0];
+            passes = !round[1];
+            override = 28'hf << (use_ro ? 16 : 20);
+            slot_rules(passes ? override & (28'h1111111 << b) : 28'd0, passes ? 28'd0 : override);
+            drain_credits(0, b, 0);
+            drain_credits(0, x, 0);
+            drain_credits(0, d, 0);
+
+            slot_prefix(b, d, depth);
+            for (int i = 0; i < 11; i++)
+                send_desc(make_desc(slot_stream(0), x, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(slot_stream(1), x, 1'b0, 1'b0, 1'b0, 16'd0));
+            entry_j = make_desc(slot_stream(1), b, use_ro, !use_ro, 1'b0, 16'd1);
+            send_desc(entry_j);
+            send_desc(make_desc(slot_stream(3), 2'(b + 3), 1'b0, 1'b0, 1'b0, 16'd0));
+            wait_drained_ingress(0, 200);
+            wait_cycles(20);
+
+            // J's credit, then the refill of X
+            withhold[0][b] = 1'b0;
+            wait_cycles(20);
+            release_credits(0, x, 6);
+            wait_settled(30, "slot override");
+            check_passers($sformatf("slot override, class %0d depth %0d", b, depth));
+            if (!passes && !still_pending(entry_j))
+                fail($sformatf("slot override, class %0d depth %0d: %h left before X", b, depth, entry_j));
+            for (int q = 0; q < 4; q++)
+                withhold[0][q] = 1'b0;
+            wait_drained(400, "slot override");
+        end
+    endtask
+
+    // Row written behind a waiting entry. Strict entry J of stream S in class b waits for its credit when
+    // entry Y of S is spilled into class x behind T's older entries. From then on J must wait while T's
+    // oldest spilled entry is older than J, even once its credit has come back. Every class x is taken for
+    // every slot, since each queue has its own row bit.
+    task automatic run_slot_spilled_rows();
+        slot_rules(28'd0, 28'd0);
+        for (int round = 0; round < 72; round++) begin
+            logic [1:0] b;
+            logic [1:0] x;
+            logic [1:0] d;
+            int depth;
+            logic [63:0] entry_j;
+            b = 2'(round / 18);
+            x = b + 2'(1 + (round / 6) % 3);
+            d = x + 2'd1 == b ? x + 2'd2 : x + 2'd1;
+            depth = round % 6;
+            drain_credits(0, b, 0);
+            drain_credits(0, x, 0);
+            drain_credits(0, d, 0);
+
+            slot_prefix(b, d, depth);
+            for (int i = 0; i < 11; i++)
+                send_desc(make_desc(slot_stream(0), x, 1'b0, 1'b0, 1'b0, 16'd0));
+            entry_j = make_desc(slot_stream(1), b, 1'b0, 1'b0, 1'b0, 16'd1);
+            send_desc(entry_j);
+            send_desc(make_desc(slot_stream(1), x, 1'b0, 1'b0, 1'b0, 16'd1));
+            wait_drained_ingress(0, 200);
+            wait_cycles(20);
+
+            release_credits(0, b, 1);
+            wait_cycles(30);
+            if (!still_pending(entry_j))
+                fail($sformatf("spilled row, class %0d depth %0d: %h left while its row was spilled in class %0d",
+                               b, depth, entry_j, x));
+            for (int q = 0; q < 4; q++)
+                withhold[0][q] = 1'b0;
+            wait_drained(400, "spilled row");
+        end
+    endtask
+
+    // Fence at every slot. An older descriptor D waits for its credit in slice 1, and fence F of stream S
+    // sits at depth k of window b behind U's uncredited entries. Once U's entries have left, F must still
+    // wait for D.
+    task automatic run_slot_fences();
+        slot_rules(28'd0, 28'd0);
+        for (int round = 0; round < 24; round++) begin
+            logic [1:0] b;
+            logic [1:0] x;
+            int depth;
+            b = 2'(round / 6);
+            x = b + 2'd1;
+            depth = round % 6;
+            drain_credits(0, b, 0);
+            drain_credits(0, x, 0);
+
+            send_desc(make_desc({1'b0, 5'd29, 2'd1}, x, 1'b0, 1'b0, 1'b0, 16'd0));
+            for (int i = 0; i < depth; i++)
+                send_desc(make_desc(slot_stream(2), b, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(slot_stream(1), b, 1'b0, 1'b0, 1'b1, 16'd0));
+            wait_drained_ingress(0, 200);
+            wait_cycles(20);
+
+            release_credits(0, b, depth + 1);
+            wait_cycles(30);
+            for (int q = 0; q < 4; q++)
+                withhold[0][q] = 1'b0;
+            wait_drained(400, "fence slot");
+        end
+    endtask
+
+    task automatic run_slot_cases();
+        set_buffer_limit(8);
+        wait_credits_settled();
+        run_slot_overrides();
+        set_buffer_limit(4);
+        wait_credits_settled();
+        run_slot_spilled_rows();
+        run_slot_fences();
+        set_buffer_limit(16);
+        wait_credits_settled();
+    endtask
+
     initial begin
         period_ns = 1.176;
         test = "workload";
@@ -2345,6 +2509,8 @@ module toe_tb;
             run_skid_fences();
             run_answer_backlog();
             run_last_source();
+            watchdog_extension = 50000;
+            run_slot_cases();
         end
         else if (test == "idle")
             wait_cycles(2000);
@@ -2361,8 +2527,8 @@ module toe_tb;
         $finish;
     end
 
-    // Watchdog. The last phases of the windows run go past the usual limit, so they extend it once they start,
-    // and the phases before them keep the usual one.
+    // Watchdog. The last phases of the windows and cases runs go past the usual limit, so they extend it once
+    // they start, and the phases before them keep the usual one.
     initial begin
         #1;
         #(period_ns * (test == "chain" ? 100000.0 : 25000.0));

@@ -1,0 +1,136 @@
+Kastelruth-TOE integration notes
+================================
+
+The controller places two copies of the engine, one per x16 port. Each copy is the hard macro ``toe_top``
+with its four ``toe_slice`` partitions already merged into its layout, so the chip sees one block per
+port with one clock, one reset and its own scan chains. The figures below come from the runs named beside
+them in ``runs/`` (``top sign-off 2``, ``slice sign-off 2`` and ``project scripts 2``) and will be replaced
+by those of the closure layouts. Every timing figure rests on the SRAMs' typical-only views and is an
+estimate.
+
+Outline and placement
+---------------------
+
+The engine is a 1.4:1 rectangle with the slices in a 2x2 grid and the top's logic in the central cross.
+The die of the routed layout must be read from the LEF of the hand-off views, because the outline is being
+redone. The engine is built and timed in R0. ASAP7 allows no SRAM turned by 90 degrees, so R90 and
+R270 are excluded, and a mirrored placement has not been checked against the controller's floorplan, which
+expects ingress on the west edge and egress on the east edge. The halo that the chip keeps around the macro
+is to be filled from the closure run. Inside the engine the SRAM keep-outs are 4 um in x and 2 um in y. The
+chip must route nothing over the macro on M1 to M7. The engine uses M1 to M7 for signals and its H-tree trunks run on M6 and M7 over the slices. The chip
+may route over the macro on M8 and M9 only where the engine's own supply straps and pins leave tracks free.
+
+Pins
+----
+
+=====================================  ====  =======  ================================================
+ports                                  side  layer    notes
+=====================================  ====  =======  ================================================
+``ig0_*``, ``ig1_*`` (132 pins)        west  M4       within the band's height
+``eg0_*``, ``eg1_*`` (138 pins)        east  M4       within the band's height
+``core_clk``                           south  (LEF)   mid-south, at the end of the channel
+``core_rst_n``, ``scan_*``             south  (LEF)   beside ``core_clk``
+``VDD``, ``VSS``                       top   M9       one LEF pin shape per pad
+=====================================  ====  =======  ================================================
+
+Supply
+------
+
+The engine is fed from M9 pads at a 50 um pitch, with ``VDD`` and ``VSS`` pads interleaved and each pad
+drawn as one pin shape in the LEF. The specification's section "Power grid and IR drop" gives the split of
+the 3% static IR limit: 1.0% in a slice, 2.0% in the top's grid from its M9 pins down to the slices' M5
+pins. Nothing of the limit is left for the chip above the engine's M9 pins, so the chip's own bumps and
+redistribution must be counted against a budget of its own, outside this one.
+
+==========  ============================================  ============================================
+net         supply current at TT                          source
+==========  ============================================  ============================================
+``VDD``     to be filled from the closure run             power of the workload run, with SRAM estimates
+``VSS``     equal to ``VDD``                              
+==========  ============================================  ============================================
+
+The standard-cell power of the workload run at TT was 64.2 mW with the SRAMs left out (``project scripts
+2``), and the specification's SRAM estimate adds about 30 mW. The pad count and the current per pad come
+from the closure layout, and the figures must be taken from its LEF and its IR report. Note that the last
+sign-off missed the static IR target at 5.2% on ``VDD`` and 5.6% on ``VSS`` (``top sign-off 2``), which is
+why the grid and pad pattern are being redone.
+
+Clock
+-----
+
+``core_clk`` is the only clock, 850 MHz (1.176 ns) in the functional mode and 100 MHz in scan shift. The
+root pin is at the middle of the south edge. The SDCs drive every input, the clock pin included, from a
+``BUFx4_ASAP7_75t_R`` and set no source latency, so the chip must deliver a slew no slower than that cell's
+at the pin, and its clock tree must balance the pin against its own registers that talk to the engine's
+ports. Insertion delay from the pin to the registers, as flat timing measured it on the layouts of
+``top sign-off 2`` and ``slice sign-off 2`` (``project scripts 2``):
+
+================  =================  =================  ==================================
+corner            insertion, min     insertion, max     mean
+================  =================  =================  ==================================
+SS, 0.63 V, 100 C 383.3 ps           478.5 ps           444.4 ps
+FF                238.1 ps           306.9 ps           281.7 ps
+================  =================  =================  ==================================
+
+The ingress registers sit on the ingress tap and the egress registers on the egress tap. Their own mean
+arrival, which is what the port budgets count from, must be read from the views of the closure run.
+
+Port budgets
+------------
+
+Sign-off counts every port budget from the mean clock arrival at the registers behind the port
+(``at_mean_arrival`` in the SDCs), not from the clock pin. The chip therefore sees its own budget shifted
+by that mean arrival and must balance its clock to it.
+
+==========  =================================  ==================================
+ports       outside the engine                 inside
+==========  =================================  ==================================
+ingress     input delay 529 ps (45%)           612 ps to the register
+egress      output delay 588 ps (50%)          553 ps from the register
+==========  =================================  ==================================
+
+The minimum delays are zero at both edges. Uncertainty is 35 ps for setup and 8 ps for hold.
+
+Reset
+-----
+
+``core_rst_n`` is active low and may be asserted and released asynchronously to ``core_clk``. The two flops
+of ``toe_reset_sync`` on the top's always-on branch synchronise it, and every other flop is reset
+synchronously from their output, so the clock must run while the reset is asserted. After release the engine sweeps its tables for 128 cycles and raises ``ig*_ready`` and
+``eg*_crd_ready`` when it is done. In ``scan_mode`` the reset comes straight from the pin.
+
+Scan
+----
+
+The engine has 38 chains: 6 at the top (``scan_in[5:0]``, ``scan_out[5:0]``) and 8 in each slice
+(``scan_in[37:6]``). The netlist has 24,144 scan flops on them (``project scripts 2``), and the chain
+lengths must be read from the closure run's scan report. ``scan_en`` selects shift and ``scan_mode`` holds the reset at the pin and opens the
+clock gates through their test enables. Shift runs at 100 MHz. Lockup latches (``DLLx1``) sit where a chain
+crosses from one tap to another, so a chain may be shifted across the engine at that rate without hold
+fixes of the chip's own.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels to ``build/handoff`` with a ``MANIFEST`` that holds each
+file's sha256, the commit and whether the tree was clean, and the sign-off verdict of each level.
+
+============================  ======================================================
+view                          corners and modes
+============================  ======================================================
+GDS, LEF, netlist             one each per level
+Liberty                       slow (SS), typical (TT), fast (FF)
+SPEF                          SS, TT, FF
+SDC                           ``func`` and ``shift``
+============================  ======================================================
+
+The SRAMs have a typical view only. Every slow and fast figure of the engine, its Liberty included, uses
+that view for the SRAMs, so the SRAM timing in the slow and fast Liberty is an estimate.
+
+Open items
+----------
+
+The last sign-off of the top is OPEN with two items listed in ``signoff/pending``: static IR drop (5.20% on
+``VDD`` and 5.62% on ``VSS`` against the top's 2%) and idle power (18.54% of full load against 15%). The
+engine is being rebuilt with new clock gating, a new grid and a new outline, and every figure in these
+notes must be read again from the closure run.
