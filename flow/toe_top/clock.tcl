@@ -132,10 +132,19 @@ foreach tap_buffer $top_taps {
   foreach iterm [[[$tap_buffer findITerm Y] getNet] getITerms] {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend branches [list $region gated $tap $inst [tree_sinks [[$inst findITerm GCLK] getNet]]]
+      set kind gated
+      set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
     } elseif {[$iterm isInputSignal]} {
-      lappend branches [list $region always $tap $inst [tree_sinks [[$inst findITerm Y] getNet]]]
+      set kind always
+      set sinks [tree_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      continue
     }
+    if {[llength $sinks] == 0} {
+      puts "Branch $region $kind has no registers and is not padded"
+      continue
+    }
+    lappend branches [list $region $kind $tap $inst $sinks]
   }
 }
 

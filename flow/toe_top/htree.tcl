@@ -309,10 +309,17 @@ foreach region $::toe::regions {
       incr count
     }
   }
-  puts [format "Tap %-8s: %4d always-on registers, %4d gated flops outside its scan zone" $region [dict get $moved $tap] $count]
+  set always_count [expr {[dict exists $moved $tap] ? [dict get $moved $tap] : 0}]
+  puts [format "Tap %-8s: %4d always-on registers, %4d gated flops outside its scan zone" $region $always_count $count]
   incr crossing $count
 }
 puts "Flops clocked from a tap other than their scan zone's: $crossing"
+
+# A tap whose zone has no always-on register keeps its head buffer, so that
+# every tap drives the same load, but its empty net gets no tree
+set tree_nets [lmap name $tree_nets {
+  expr {[llength [[$block findNet $name] getITerms]] > 1 ? $name : [continue]}
+}]
 
 # Root and leaves
 set root_xy [iterm_xy [$root findITerm Y]]
