@@ -338,27 +338,31 @@ The tree as built
 ~~~~~~~~~~~~~~~~~
 
 ``flow/toe_top/htree.tcl`` builds the H-tree before the clock tree stage, and finds every position in it from
-the placed database. It puts the root buffer at the die centre and the branch buffers at the centres of the
-slice columns, about 3 um off the band's centre line because the SRAM keep-outs cover it. Every tap starts
-with a BUFx24, which is also the first stage of the slice's own tree. A band leaf cannot be as long as a
-slice leaf inside its own zone, so each top tap stands at the corner of its zone that comes nearest. The outer
-taps (ingress and egress) stand at the die's edge, 71 um from their branch buffer. With the slice clock pin at
-the slice centre, the slice leaves were 93 um, and in ``top route 1`` the outer taps were 13 to 17 ps early,
-for a spread of 17.4 ps after the tree (est.) against the 15 ps budget. The slice clock pin is therefore
-placed 22 um from the slice centre toward the band (``flow/toe_slice/setup.tcl``), which makes the slice
-leaves 71 um too, and the inner taps are then placed at that same length. In ``top route 2`` all eight leaves
-came out between 70.1 and 71.2 um, and the spread after the tree was 10.7 ps (est.). The tree builder then
-runs only on the eight nets below the tap heads (four gates and four always-on buffers). The router is given
-M6 and M7 for the trunk nets, but the branch nets end on the slices' clock pins and are not held to those
-layers, which a later run must do.
+the placed database. It puts the root buffer at the die centre and four leaf buffers (BUFx12f) at the
+centre of each slice column, stacked in adjacent rows. A band leaf cannot be as long as a slice leaf inside
+its own zone, so each top tap stands at the point of its zone that comes nearest. The outer taps (ingress
+and egress) stand at the die's edge, so the slice clock pin is placed 22 um from the slice centre toward the
+band (``flow/toe_slice/setup.tcl``), which makes the slice leaves about 70 um too.
+
+In ``top route 2`` each column's four leaves were one net from a branch buffer, and the flat run put the
+steer and band taps, half a micron apart, 14.6 ps apart at SS (149.0 and 163.6 ps). The router's shared
+segments made the four loads' delays unequal, and a slice pin carried two BUFx24 inputs and 21 um of wire
+where a top tap had one BUFx24. Now every leaf is a two-pin net from its own leaf buffer and ends on a
+BUFx24, the top tap's buffer or the one that ``flow/toe_slice/tree.tcl`` places right behind each slice's
+clock pin. In ``top route 3`` the eight leaves came out between 69.8 and 70.2 um, and the spread after the
+tree was 5.7 ps (est.), the four slice pins about 5 ps after the four top taps. The tree builder runs only
+on the nets below the tap heads and below every gate.
 
 Each top tap drives its region's gate and an always-on buffer. Always-on registers join the tap of their zone
 in x, the same zones that order the scan chains, and gated registers follow their gate, so no shift path
-crosses taps except through a lockup latch. After the tree, ``flow/toe_top/clock.tcl`` pads each always-on
-branch with BUFx4 cells until its mean arrival matches the slice's insertion delay, which the slice flow
-writes beside its views (``toe_slice_clock.tcl``). The gated branches of the band and the egress end have
-more registers than the slice and reach them 30 to 50 ps later than the slice's 254 ps (est.), which no
-padding can take back.
+crosses taps except through a lockup latch. After the tree, ``flow/toe_top/clock.tcl`` pads every branch,
+gated or always-on, with BUFx4 cells until its mean arrival matches the slice's insertion delay, which the
+slice flow writes beside its views (``toe_slice_clock.tcl``). In ``top route 2`` the gated branches reached
+their registers 30 to 60 ps after the slice's, because the region gates were the wrapper's ICGx1, which
+took 116 ps at SS to drive the egress end's SRAM clock buffer and tree head. The H-tree script now sizes
+them to ICGx4, and in ``top route 3`` every branch came to within 12 ps of the slice's 315.7 ps after
+padding (est.). A tap whose zone has no always-on register keeps its head buffer, so that all taps drive
+the same load, and its empty net gets no tree.
 
 The SRAM clock pins of both levels are taken off their nets before the tree is built, so that the tree
 builder does not balance them on a macro tree of their own, and are hung back on a buffer of their own
@@ -414,9 +418,26 @@ the context SRAMs, and egress on the east edge with the egress SRAMs.
 The sizes in this section come from the planned cell counts. The first synthesis gave about 32,700 cells
 in the slice at ``WINDOW_DEPTH`` 6 and 35,000 in the top's own logic, so the layout is larger than planned
 (run ``slice route 2`` and ``top route 1`` in ``runs/``). At the starting utilizations of 54% in the slice
-and 55% in the band, the slice core is 99.09 x 115.02 um (die 101.25 x 117.18 um, 11,865 um2), the band is
-57.24 um tall, and the engine's die is 212.66 x 293.76 um (62,471 um2, 1.38:1). The arrangement below is
-unchanged.
+and 55% in the band, the slice core is 98.77 x 115.56 um (die 100.93 x 117.72 um, 11,881 um2), the band is
+57.78 um tall, and the engine's die is 211.01 x 295.38 um (62,329 um2, 1.400:1), in run r8 (slice route 4,
+top route 3). The arrangement below is unchanged.
+
+The outline comes to 1.4:1 from the slice's shape. With the slice core w x h, 1.08 um core margins at both
+levels, a channel c and a band b, the die is 2w + c + 6.48 um wide and 2h + b + 6.48 um tall. For the
+slice's core area A = w h = 11,408 um2 at 54% (cells and keep-outs), b = 57.24 um from the top's cells at
+55% and c = 7 um, 1.4:1 gives 2.8 w^2 + (1.6 x 1.08 + 1.4 c + 0.8 x 1.08 - b) w - 2A = 0, so w = 98.7 um
+and h/w = 1.173, the aspect in ``flow/toe_slice/setup.tcl``. The channel is 7 um, one less than two 4 um
+keep-outs, because at 8 um the same shape gives a die of 62,508 um2 against the 62,500 um2 limit. The
+channel keeps no rows either way.
+
+Snapping sets how close the die and the utilization land. The slice height is a whole row (0.27 um) and its
+width a whole site (0.054 um) that holds the area, and the band grows a row at a time. The die height can
+then move by up to 3 x 0.27 = 0.81 um and its width by 2 x 0.054 um, which moves the ratio by at most
+(0.81 + 1.4 x 0.108) / 211 = 0.005. The free area overshoots its target by at most a site of width times
+the core height plus a row of height times its width in the slice (33 um2, 0.21 points at 54%), and by one
+row of the band at the top (57 um2, 0.36 points at 55%). The utilization script therefore holds each level
+between its target less that step and the target, counting the synthesized cells that sized the core,
+since the floorplan's own timing repair changes the area by a few tenths of a percent afterwards.
 
 ::
 
