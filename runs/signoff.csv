@@ -21,15 +21,15 @@ toe_top,bench_ingress_x1000,2000
 toe_top,bench_random_egress_x1000,1997
 toe_top,bench_random_ingress_x1000,2000
 toe_top,bench_single_slice_x1000,1000
-toe_top,cell_area_um2,4982.7
-toe_top,core_area_um2,61379.5
-toe_top,die_area_um2,62471
+toe_top,cell_area_um2,5006.07
+toe_top,core_area_um2,61229.6
+toe_top,die_area_um2,62328.7
 toe_top,excepted_endpoints,0
 toe_top,exceptions,4
-toe_top,hold_slack_ns,0.010154
+toe_top,hold_slack_ns,0.004496
 toe_top,period_ns,1.176
-toe_top,power_mw,193.471
-toe_top,setup_slack_ns,0.01587
-toe_top,synth_cells,34247
-toe_top,timed_endpoints,24760
-toe_top,wire_length_um,266354
+toe_top,power_mw,40.6022
+toe_top,setup_slack_ns,0.041789
+toe_top,synth_cells,34398
+toe_top,timed_endpoints,24778
+toe_top,wire_length_um,267860

@@ -47,6 +47,10 @@ proc eco_round {round route_args} {
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
   puts [format "ECO round %d: setup %.2f ps, hold %.2f ps on extracted wires" $round $setup $hold]
   if {$setup >= 0 && $hold >= 0} {
+    # extract_parasitics drops the router's patches. In top route 3 the second
+    # round found nothing to repair, and sign-off read 16,458 Min_Area markers
+    # on M2 in the database it left, so the router runs once more.
+    detailed_route {*}$route_args
     return 0
   }
 
