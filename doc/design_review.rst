@@ -6,7 +6,9 @@ requirements and the specification. The first review worked concrete cases throu
 step: area and pins against the floorplan, timing budgets across the boundaries and corners, the clock and
 power plans, and the design's own hazards. Its twelve findings (R1 to R12) were fixed in the
 specification. The changes that followed had the same kind of review, a reading of the changed text with
-nothing run, which gave six more cases (S1 to S6).
+nothing run, which gave six more cases (S1 to S6). The closure of the routed design added findings from
+reading its runs (C1 to C7), and the clock-gate change of that closure had a review of its own, one
+reviewer working concrete cases through the RTL and simulating them (G1 to G5).
 
 Each row names the run that must show the fix. Bench runs are the testbench's ``+test=`` runs, model runs
 are the Murphi models of ``make model``, and flow runs are named by block and stage. The last column says what has
@@ -192,8 +194,114 @@ been run against each row so far.
        offsets)
      - config bench run passes (commit 68b1dc5)
 
+   * - C1
+     - Top sign-off 2 reads 5.62% static drop on VSS at ``u_slice0`` and 5.20% on VDD at ``u_slice1`` against
+       the top's 2.0%. The grid is fed over its ten full-height M9 straps a net, and most of the 39 mV falls
+       in the slices' 0.12 um M5 pins between the point where the check loads a slice and the nearest stack.
+     - serious
+     - Bumps of both nets on 50 um grids, VSS offset by 25 um, each a 16 um pad cut from its net's M9
+       straps and a pin of the top's LEF. M9 2.0 um at a 6 um pair pitch, and M8 straps over each slice at
+       2.4 um that straddle its middle row (about 910 stacks a net a slice against 210).
+     - ir check of top sign-off 3
+     - 2.06% on VSS and 2.01% on VDD in top sign-off 3, against 2%: open (worst points now at the band SRAMs)
+   * - C2
+     - Idle standard-cell power is 18.5% of full load against 15% (est.). 918 of a slice's 4,603 clock pins
+       and 790 of the top's sit on always-on branches and are clocked on every idle edge, most of them
+       registers that change only on an event.
+     - serious
+     - Each such group hangs behind a gate of its own on the always-on branch, opened by its load
+       condition (seven in the slice, three in the top). At synthesis 35 slice and 63 top flops stay on
+       the ungated clock. Reviewed as G1 to G5.
+     - bench and coverage at both levels, the review's lockstep simulations, idle power script on the
+       closure layouts
+     - idle 4.65% of full load (project scripts 3, est.); benches, coverage and review pass
+   * - C3
+     - The steer and band taps stand half a micron apart at the ends of equal leaves and arrive 14.6 ps
+       apart at SS (project scripts 2). Each branch buffer drove its four leaves as one net, so the
+       router's shared segments made the delays unequal, and a slice pin carried two BUFx24 inputs and
+       21 um of wire against one BUFx24 at a top tap.
+     - moderate
+     - Four leaf buffers a column, each driving one two-pin leaf, and every leaf ending on a BUFx24: the top
+       tap, or a buffer placed right behind the slice's clock pin (``flow/toe_slice/tree.tcl``).
+     - flat timing of the closure layouts, tap spread at SS and FF
+     - leaves of one column within 4.4 ps, but the columns 11 ps apart and the spread 15.4 ps at SS (project scripts 3): open
+   * - C4
+     - Flop skew is 85.0 of 100 ps. The top's gated branches reach their registers 30 to 60 ps after the
+       slice's, because the region gates are the wrapper's ICGx1, which took 116 ps at SS to drive the
+       egress end's SRAM clock buffer and tree head.
+     - moderate
+     - The H-tree script sizes the region gates to ICGx4, and every branch, gated ones included, is then
+       padded to the slice's insertion delay.
+     - flat timing of the closure layouts, skew and hold by tap pair
+     - every branch padded to the slice at the tree (top route 3), but always-on registers straight on a head arrive early: skew 187.2 ps at SS, port skew fails (top sign-off 3): open
+   * - C5
+     - The outline is 212.66 x 293.76 um, 1.38:1 against the specification's 1.4:1, and the utilization
+       script held the top to 54% for 55%.
+     - minor
+     - Channel 7 um and slice core aspect 1.173, derived in the specification. The utilization script counts
+       the synthesized netlist and holds each level to its target less one grid step (0.21 points in the
+       slice, 0.36 at the top), and the floorplan check holds the ratio to 1.400 within 0.005.
+     - utilization script and ``make check-floorplan-toe_top`` on the closure layouts, die-area goals
+     - die 211.01 x 295.38 um, 1.400:1, 62,329 um2; top 54.98%; slice 54.058% misses by 9 um2 of keep-out (project scripts 3)
+   * - C6
+     - The top of top route 2 was built on the r6 slice views and merged with r7's GDS.
+     - minor
+     - Both levels rebuilt by make into build/r8, the ECO stages included, at 8 threads.
+     - slice sign-off 3, top sign-off 3
+     - slice and top rebuilt into build/r8 from 8abe0c5 and a1923a0 to 5d9fa88 (top from the tree on); the last-edit stages crashed, so not yet from one commit: open
+   * - C7
+     - CI took about 30 minutes against the 20-minute aim, most of it the top's mutant check.
+     - minor
+     - Timed alone, the top's check job takes 683 s (mutants 682 s, their proof model about 3.5 minutes),
+       the slice's 149 s and the flow chain about 9 minutes. The top's job now gets six threads and the
+       slice's two. The earlier figure came from a loaded machine.
+     - CI of the landing
+     - CI of this landing
+   * - G1
+     - The top's credit gate took the steering decision in its enable. That starts at the context read
+       and reaches the gate's early clock pin about 30 ps late at SS (est.).
+     - moderate
+     - The enable takes the registered I2 valid bits, which are high whenever a descriptor can be steered.
+     - top bench and coverage, slack check of top sign-off 3
+     - top bench and coverage pass; setup at the top +41.8 ps (top sign-off 3)
+   * - G2
+     - The slice's epoch link gate compares 24 link bits in its enable, and after the tree it had 25.0 ps
+       of slack at SS, the slice's worst endpoint.
+     - moderate
+     - None in the RTL while it closes. The flow's routed rounds repaired it. If it fails, the gate is split
+       by link, or the compare registered.
+     - slack check of slice sign-off 3
+     - closed by the flow; not the worst endpoint in slice sign-off 3
+   * - G3
+     - The port budgets and the interface said every crossing is register to register, but several port
+       inputs now end on gate enables, whose clock pins stand ahead of the tree.
+     - minor
+     - The specification's slice port budgets and the interface now name them and what they cost.
+     - slack checks of both sign-offs, tap-pair report of flat timing
+     - specification and interface updated; slack checks pass at the top, the slice misses elsewhere
+   * - G4
+     - Header comments of four RTL files still placed gated registers on the always-on clock.
+     - minor
+     - Three top files reworded. ``toe_slice_rules.sv`` keeps its old line, because the slice had been
+       built from that file when this was found.
+     - none (reading)
+     - open for the slice file
+   * - G5
+     - Without the reset term in the port gate's enable, ``stamp_count`` is not cleared, which only the
+       four-state run shows. The reset term of the link gate is redundant while all slices reset together.
+     - minor
+     - None needed in the RTL: the terms keep reset free of unknowns. Such mutants are listed with this
+       reason if they survive.
+     - four-state script, mutant checks
+     - top mutants 27/30, slice 29/30 (both sign-offs 3); four-state run not repeated on r8
+
 The reviews also worked through these cases and found them sound: the dependency and age update when an
 older entry is refilled from an SRAM, rule changes mid-stream, the epoch link topology (all four epochs, no
 loop, late values only conservative), the 12-edge path with the SRAMs' 218 ps read (typical view), the
 six-deep staging FIFOs, the stamp span guard, the select loop on LVT with scan flops, cross-tap hold of
-about 20 ps plus uncertainty, and the pin counts against the edges.
+about 20 ps plus uncertainty, and the pin counts against the edges. The review of the clock-gate change
+traced a marker and then a fence to a sleeping slice, configuration reads and writes to sleeping slices, reset
+entry and exit with an access in the first cycle after it, shift and capture, the readers of every register
+that now keeps stale data, and grants and returns at the credit gates, and found them sound, with lockstep
+simulations of the old and new RTL of the slice, the credit block and an ingress lane (0 mismatches in
+240,000, 200,000 and 100,000 cycles, each bench first shown to fail on a broken copy).

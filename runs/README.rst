@@ -25,4 +25,7 @@ top taps 1 (5 trials)      clock tree   --        --         --     --        --
 slice route 3 (r6, r7)     sign-off     +4.6      0          +10.5  0         0      4,684       `slice route 3 <slice-route-3.rst>`_, `sign-off <slice-signoff-2.rst>`_
 top route 2 (r7)           sign-off     +15.9     0          +10.2  0         0      4,983       `top route 2 <top-route-2.rst>`_, `sign-off <top-signoff-2.rst>`_
 project scripts 2          flat timing  +4.6      0          +6.9   --        --     --          `project scripts 2 <metrics-2.rst>`_
+slice route 4 (r8)         sign-off     -2.5      -2.5       +9.7   0         0      4,745       `slice route 4 <slice-route-4.rst>`_
+top route 3 (r8)           sign-off     +41.8     0          +4.5   0         16,458 5,006       `top route 3 <top-route-3.rst>`_
+project scripts 3          flat timing  -2.6      --         -0.05  --        --     --          `project scripts 3 <top-route-3.rst>`_
 =========================  ===========  ========  =========  =====  ========  =====  ==========  ================================
