@@ -443,7 +443,11 @@ The outline comes to 1.4:1 from the slice's shape. With the slice core w x h, 1.
 levels, a channel c and a band b, the die is 2w + c + 6.48 um wide and 2h + b + 6.48 um tall. For the
 slice's core area A = w h = 11,408 um2 at 54% (cells and keep-outs), b = 57.24 um from the top's cells at
 55% and c = 7 um, 1.4:1 gives 2.8 w^2 + (1.6 x 1.08 + 1.4 c + 0.8 x 1.08 - b) w - 2A = 0, so w = 98.7 um
-and h/w = 1.173, the aspect in ``flow/toe_slice/setup.tcl``. The channel is 7 um, one less than two 4 um
+and h/w = 1.173. The slice's size step solves this equation itself for the slice's own core area, with the
+band that the top's size step gave in closure 1 (b = 58.05 um), and takes the nearest whole row for h. In
+closure 1 the height was instead the nearest row to a fixed aspect of 1.173: the slice came out one row
+taller than the equation gives (115.83 um) and the band one row taller than planned, and the die read
+1.406:1. For A = 11,421 um2 the equation gives w = 98.84 um and h = 115.55 um, 428 rows. The channel is 7 um, one less than two 4 um
 keep-outs, because at 8 um the same shape gives a die of 62,508 um2 against the 62,500 um2 limit. The
 channel keeps no rows either way.
 

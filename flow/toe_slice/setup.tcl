@@ -4,9 +4,14 @@ namespace eval toe {
   variable site_width 0.054
   variable row_height 0.270
   variable utilization 0.54
-  # Core height over width, for a 1.40:1 die at the top with its 57.2 um band
-  # and 7 um channel (derived in the specification, Floorplan)
-  variable aspect 1.173
+  # The engine's die is die_ratio tall to wide. The slice's core is shaped
+  # so that two slices, the top's 7 um channel and its band come to that ratio
+  # (derived in the specification, Floorplan). The band is what the top's size
+  # step gave on the routed slice of closure 1 (build/r9): it follows from the
+  # top's cells, not from the slice, and moves by a row when they change.
+  variable die_ratio 1.40
+  variable top_channel 7.0
+  variable top_band 58.05
   variable core_margin 1.08
   variable halo_x 8.0
   variable halo_y 2.0

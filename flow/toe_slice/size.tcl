@@ -6,11 +6,20 @@ source $::env(TOE_ROOT)/flow/toe_slice/setup.tcl
 set cell_area [placeable_cell_area]
 set free_area [expr {$cell_area / $::toe::utilization}]
 set core_area $free_area
-# The height is the nearest whole row to the aspect, and the width the
-# smallest whole site that then holds the area, so the core overshoots its
-# area by less than a site's width times the height.
+# The width w solves 2 R w^2 + (R (c + 6 m) - b - 6 m) w - 2 A = 0 for the
+# engine's ratio R, the top's channel c and band b, the core margin m of both
+# levels and the core area A, so that the engine's die, 2 w + c + 6 m wide and
+# 2 h + b + 6 m tall, comes to R. The height is the nearest whole row to A / w,
+# and the width the smallest whole site that then holds the area, so the core
+# overshoots its area by less than a site's width times the height.
+proc ratio_width {core_area} {
+  set r $::toe::die_ratio
+  set m6 [expr {6 * $::toe::core_margin}]
+  set b [expr {$r * ($::toe::top_channel + $m6) - $::toe::top_band - $m6}]
+  return [expr {(-$b + sqrt($b * $b + 16 * $r * $core_area)) / (4 * $r)}]
+}
 for {set pass 0} {$pass < 6} {incr pass} {
-  set height [expr {round(sqrt($core_area * $::toe::aspect) / $::toe::row_height) * $::toe::row_height}]
+  set height [expr {round($core_area / [ratio_width $core_area] / $::toe::row_height) * $::toe::row_height}]
   set width [snap_up [expr {$core_area / $height}] $::toe::site_width]
   set core [list $::toe::core_margin $::toe::core_margin \
     [expr {$::toe::core_margin + $width}] [expr {$::toe::core_margin + $height}]]
