@@ -266,7 +266,7 @@ been run against each row so far.
        the slice's 149 s and the flow chain about 9 minutes. The top's job now gets six threads and the
        slice's two. The earlier figure came from a loaded machine.
      - CI of the landing
-     - CI of this landing
+     - CI of the closure 1 landing (commit ``69e8219``) passed in 672 s, against the aim of 20 minutes: closed
    * - C8
      - With the synchroniser's always-on branch on a head of its own and padded to the slice's 343.6 ps, removal
        at ``u_reset_sync`` is 14.6 ps short at sign-off. The flow's hold repair leaves removal alone, and the two
@@ -304,7 +304,7 @@ been run against each row so far.
      - Three top files reworded. ``toe_slice_rules.sv`` keeps its old line, because the slice had been
        built from that file when this was found.
      - none (reading)
-     - open for the slice file
+     - ``toe_slice_rules.sv`` reworded after the closure 2 build had read it (comment only): closed
    * - G5
      - Without the reset term in the port gate's enable, ``stamp_count`` is not cleared, which only the
        four-state run shows. The reset term of the link gate is redundant while all slices reset together.

@@ -1,7 +1,7 @@
 // Rule table with its configuration port and the reset sweep.
 // The table has one port, so the sweep and configuration accesses take it ahead of window insertion.
-// The configuration registers sit on the always-on clock, and their valid bit opens the core gate, so the
-// SRAM is clocked for the access even in a sleeping slice.
+// The port's valid bit sits on the always-on clock and opens the core gate, and the port's data registers
+// have a gate of their own, so the SRAM is clocked for the access even in a sleeping slice.
 module toe_slice_rules (
     input  logic        clk_always,
     input  logic        clk_core,
