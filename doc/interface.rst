@@ -161,7 +161,9 @@ Reset
 ``core_rst_n`` is synchronised by two flops and the synchronised reset drives every other register,
 including the slices. Reset drops every descriptor in flight, clears the credit counts, lowers
 ``eg*_crd_ready`` and ``ig*_ready``, clears the four top tables (128 cycles) and sets every slice's rule
-rows to strict (64 cycles). ``ig*_ready`` and ``eg*_crd_ready`` rise when both sweeps are done. No
+rows to strict (64 cycles). ``ig*_ready`` and ``eg*_crd_ready`` rise together when both sweeps are done,
+and are first high at the 133rd rising edge of ``core_clk``, counting as edge 1 the first edge at which
+``core_rst_n`` is high (two synchroniser edges, 128 table rows, then the open and ready registers). No
 descriptor, credit or packet is accepted before then.
 
 ``toe_slice`` ports

@@ -115,8 +115,9 @@ steering (``st_credit``) when one is free and no older descriptor of its lane an
 
 A descriptor steered without a credit waits in its slice until it is ready in every other respect. The slice
 then raises ``crd_want[4*lane+class]``, and the top sends a late credit on ``crd_grant`` to one wanting
-slice at a time, in turn. The slice gives it to its oldest entry of that lane and class that waits for one,
-or hands it back on ``crd_back``. A fence takes no late credit before it is released.
+slice at a time, in turn by slice number, starting from slice 0 after reset. The slice gives it to its
+oldest entry of that lane and class that waits for one, or hands it back on ``crd_back``. A fence takes no
+late credit before it is released.
 
 A credit is therefore held only by an entry that is older than every uncredited entry of its lane and class,
 or by an entry that is ready, so credits cannot deadlock. The want and grant loop takes several cycles, so a
@@ -803,8 +804,8 @@ Verification
 A reference model of the ordering rules comes before the RTL. Two Murphi models check the ordering protocol,
 run by ``make model``: one of the messages between the top and two slices (two streams, two fences, a
 configuration packet and one credit with late grants), and one of the slice pipeline cycle by cycle (window
-of two, spill with its row vector, pending fences, select, credit at steering and late grants). Neither
-model has been run yet, so no finding is recorded.
+of two, spill with its row vector, pending fences, select, credit at steering and late grants). Both pass,
+and each of four broken variants fails as it should (Kastelruth-TOE protocol models).
 
 The testbench is written from the Kastelruth-TOE interface by someone other than the RTL's author. Its runs
 are listed below. The workload run gives the throughput figures and the activity for power.
@@ -822,12 +823,54 @@ config     every slice asleep, reads and writes, bad packets, swaps with and wit
 credits    one, two and four buffers per class, an answer and a fence sharing one lane 1 credit
 chain      one busy slice issuing every cycle, a chain of twelve dependent entries behind a fence
 latency    first descriptor to each sleeping slice, fences and single free credits in an idle engine
-reset      reset in mid-traffic and during a swap, fewer buffers after reset, first access after reset
+reset      reset in mid-traffic and during a swap, fewer buffers after reset, first access after reset,
+           readies at exactly edge 133, late credits in turn from slice 0 after reset
 idle       clock running with no traffic, for idle power
 =========  ==========================================================================================
 
 The design review table in the Kastelruth-TOE design review maps every review finding to one of these
-runs or to a flow run. None of them has been run on the engine's RTL yet.
+runs or to a flow run. Every run passes at both levels in the sign-off's bench check.
+
+Mutants
+~~~~~~~
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic at each level.
+On the RTL of commit ``8e83071`` (``signoff run --only lock,design,mutants``, 2 threads for the slice and 4
+for the top) the slice benches catch 29 of 30 and 20 of 20, and the top bench 27 of 30 and 19 of 20. We
+went through each survivor.
+
+==========  =========================================================  ===============================================
+mutant      change                                                     answer
+==========  =========================================================  ===============================================
+slice 5     ``!rst_n`` stuck at 0 in ``port_busy`` of the rule table   equivalent, see below
+top 8       late-grant pointer resets to slice 2, not slice 0          caught: the reset run's late-credit turn after reset
+top 12      first synchroniser flop stuck at 1                         caught: readies checked at exactly edge 133
+top 17      ``!rst_n`` stuck at 0 in the band gate's enable            equivalent, see below
+top 106     ``!rst_n`` stuck at 0 in the ingress gate's enable         equivalent, see below
+==========  =========================================================  ===============================================
+
+The slice's ``port_busy`` holds off the direct path and the refills. Without its reset term it is low only in
+a reset cycle before the rule sweep has started, which is the first edge of a reset. At that edge a direct
+arrival or a refill may then go ahead, but every register that it sets is cleared at the same edge (the
+staging valid bit, the queue pointers, counts and valid bits, the refill pointer), the rule SRAM is not
+enabled in reset, and the data it writes into a queue SRAM or a data register is never read, because every
+read after reset is behind a pointer or a valid bit that reset cleared. No output differs in any cycle.
+
+The top's region gates stay open in reset so that the synchronous resets reach their registers. Without the
+reset term, the ingress gate still opens at the second reset edge, because the table sweep's row count is
+cleared at the first and ``clear_active`` then holds the gate open. The band gate opens at the second edge
+as well, because its tail count is set at the first. The synchroniser holds the reset for at least two edges
+(``scan_mode`` is low in function), so every register of the two regions is reset before the release. At the
+first edge the region is idle, since its work signal is low, so its valid bits are already clear and its
+outputs are the same. Neither argument was run through a proof tool; the sign-off's own proof left both
+undecided.
+
+The two caught ones were survivors at first. The bench then learned the exact edge at which the readies rise
+after a reset (Kastelruth-TOE interface, Reset) and the order of late credits after reset (Credits above),
+and the top's check went to 29 of 30 and 19 of 20 (``signoff run --only lock,design,bench,coverage,mutants``
+on the bench of this change, 4 threads, 700 s for the mutants). Mutant 12 fails with "ready 1111 at edge 132
+after reset, expected low until edge 133" and mutant 8 with "lane 1 class 1 late credit 0: slice 0 still
+waits". The gate-level runs of the bench were not repeated for this change.
 
 Known risks
 -----------

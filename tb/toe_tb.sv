@@ -81,12 +81,13 @@ module toe_tb;
     longint egress_cycles[2][$];
     logic [7:0] egress_streams[2][$];
 
-    // Reset and ready tracking
+    // Reset and ready tracking. Counting the first edge that sees core_rst_n high as edge 1, the readies
+    // rise after two synchroniser edges, the 128-row table sweep, open and their own registers.
+    localparam int READY_EDGE = 133;
     int reset_low_edges;
     int since_release;
     logic engine_ready;
-    logic rise_reported;
-    longint rise_cycle[4];
+    longint ready_cycle;
     longint first_accept[2];
 
     // Fabric
@@ -136,10 +137,8 @@ module toe_tb;
             credit_delay_class[l] = '0;
             first_accept[l] = -1;
         end
-        for (int k = 0; k < 4; k++)
-            rise_cycle[k] = -1;
+        ready_cycle = -1;
         engine_ready = 1'b0;
-        rise_reported = 1'b0;
     endfunction
 
     // With lane 0 flowing, a descriptor accepted two cycles before a swap packet has passed the context read
@@ -463,23 +462,17 @@ module toe_tb;
         if (since_release < 1000000)
             since_release++;
 
-        // Sweeps: every ready rises in one cycle, at least 128 cycles after reset
+        // Sweeps: all four readies rise together at READY_EDGE
         if (!engine_ready) begin
-            for (int k = 0; k < 4; k++)
-                if (readies[k] && rise_cycle[k] < 0)
-                    rise_cycle[k] = cycle_count;
-            if (readies != 4'b0 && since_release <= 128)
-                fail($sformatf("ready %b only %0d cycles after reset", readies, since_release));
-            if (rise_cycle[0] >= 0 && rise_cycle[1] >= 0 && rise_cycle[2] >= 0 && rise_cycle[3] >= 0) begin
+            if (since_release < READY_EDGE && readies != 4'b0)
+                fail($sformatf("ready %b at edge %0d after reset, expected low until edge %0d", readies,
+                               since_release, READY_EDGE));
+            else if (since_release == READY_EDGE) begin
+                if (readies != 4'b1111)
+                    fail($sformatf("ready %b at edge %0d after reset, expected 1111", readies, since_release));
                 engine_ready = 1'b1;
-                if (rise_cycle[1] != rise_cycle[0] || rise_cycle[2] != rise_cycle[0] || rise_cycle[3] != rise_cycle[0])
-                    fail($sformatf("ready rose in cycles %0d %0d, crd_ready in %0d %0d", rise_cycle[0],
-                                   rise_cycle[1], rise_cycle[2], rise_cycle[3]));
+                ready_cycle = cycle_count;
                 last_activity = cycle_count;
-            end
-            else if (since_release > 400 && !rise_reported) begin
-                rise_reported = 1'b1;
-                fail($sformatf("ready %b still low 400 cycles after reset", readies));
             end
         end
         else if (!eg0_crd_ready || !eg1_crd_ready)
@@ -1599,8 +1592,8 @@ module toe_tb;
 
     task automatic check_first_access();
         for (int l = 0; l < 2; l++)
-            if (first_accept[l] != rise_cycle[l])
-                fail($sformatf("lane %0d ready from cycle %0d, first access in cycle %0d", l, rise_cycle[l],
+            if (first_accept[l] != ready_cycle)
+                fail($sformatf("lane %0d ready from cycle %0d, first access in cycle %0d", l, ready_cycle,
                                first_accept[l]));
     endtask
 
@@ -1652,6 +1645,52 @@ module toe_tb;
         reset_in_traffic(5, 8'd44);
         for (int k = 0; k < 8; k++)
             send_config(4'd1, 8'(4 * k + k % 4), '0, 8'd0, 2'd0);
+
+        run_grant_turn();
+    endtask
+
+    // Late credits after reset go to slice 0 first, then round the slices in order. Every lane and class is
+    // starved from the reset on, and the descriptors arrive from slice 3 down to slice 0, so the age order
+    // is the reverse of the turn.
+    task automatic run_grant_turn();
+        logic [63:0] waiting[2][4][4];
+        wait_drained(2000, "traffic before the grant reset");
+        for (int l = 0; l < 2; l++)
+            for (int c = 0; c < 4; c++)
+                withhold[l][c] = 1'b1;
+        core_rst_n = 1'b0;
+        wait_cycles(4);
+        core_rst_n = 1'b1;
+        wait_engine_ready(400);
+
+        for (int l = 0; l < 2; l++)
+            for (int c = 0; c < 4; c++)
+                for (int k = 3; k >= 0; k--) begin
+                    waiting[l][c][k] = make_desc({l[0], 5'(20 + c), 2'(k)}, 2'(c), 1'b0, 1'b0, 1'b0, 16'd0);
+                    send_desc(waiting[l][c][k]);
+                end
+        wait_drained_ingress(0, 200);
+        wait_drained_ingress(1, 200);
+        wait_cycles(30);
+
+        // One credit at a time
+        for (int l = 0; l < 2; l++)
+            for (int c = 0; c < 4; c++)
+                for (int turn = 0; turn < 4; turn++) begin
+                    release_credits(l, c, 1);
+                    wait_cycles(30);
+                    for (int k = 0; k < 4; k++)
+                        if (k <= turn && still_pending(waiting[l][c][k]))
+                            fail($sformatf("lane %0d class %0d late credit %0d: slice %0d still waits", l, c, turn,
+                                           k));
+                        else if (k > turn && !still_pending(waiting[l][c][k]))
+                            fail($sformatf("lane %0d class %0d late credit %0d: slice %0d left out of turn", l, c,
+                                           turn, k));
+                end
+
+        for (int l = 0; l < 2; l++)
+            for (int c = 0; c < 4; c++)
+                withhold[l][c] = 1'b0;
     endtask
 
     // Pending entries of one slice and class, wherever they are in the engine
