@@ -147,14 +147,23 @@ signoff-run:
 	signoff run signoff/toe_top.toml -j $(SIGNOFF_CORES) -D flow=$(FLOW_BUILD) $(SIGNOFF_ARGS) || failed=1; \
 	test $$failed -eq 0
 
-# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
+# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC.
+# handoff reads the databases that make signoff built and goes through no stage
+# target: writing the slice's views again makes the flow take the top as stale
+# and rebuild it, which a first handoff run did to build/r10 (closure 2).
 HANDOFF := build/handoff
-views-toe_top: gds-toe_top
-	$(call level_views,toe_top,6_final.odb,slow)
-	$(call level_views,toe_top,6_final.odb,typical)
+TOP_FINAL := $(FLOW_BUILD)/toe_top/results/asap7/toe_top/base/6_final.odb
+top_views = $(call level_views,toe_top,6_final.odb,slow) && \
+	$(call level_views,toe_top,6_final.odb,typical) && \
 	$(call level_views,toe_top,6_final.odb,fast)
 
-handoff: views-toe_slice views-toe_top
+views-toe_top: gds-toe_top
+	$(top_views)
+
+handoff:
+	test -s $(TOP_FINAL)
+	test -s $(FLOW_BUILD)/toe_slice/abstract/toe_slice_fast.lib
+	$(top_views)
 	scripts/handoff.sh $(FLOW_BUILD) $(HANDOFF) $(SIGNOFF_OUT)
 
 # The project's own scripts, on the sign-off outputs of both levels: flat
