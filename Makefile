@@ -181,7 +181,7 @@ flat-timing:
 	mkdir -p $(METRICS)/flat
 	@failed=0; \
 	for mode in func shift; do for corner in SS FF; do \
-	    $(call flat_timing,$$mode,$$corner) || { failed=1; echo "flat timing $$mode $$corner: failed, see $(METRICS)/flat_$${mode}_$${corner}.log"; }; \
+	    $(call flat_timing,$${mode},$${corner}) || { failed=1; echo "flat timing $$mode $$corner: failed, see $(METRICS)/flat_$${mode}_$${corner}.log"; }; \
 	done; done; \
 	test $$failed -eq 0
 
