@@ -7,7 +7,7 @@ step: area and pins against the floorplan, timing budgets across the boundaries 
 power plans, and the design's own hazards. Its twelve findings (R1 to R12) were fixed in the
 specification. The changes that followed had the same kind of review, a reading of the changed text with
 nothing run, which gave six more cases (S1 to S6). The closure of the routed design added findings from
-reading its runs (C1 to C7), and the clock-gate change of that closure had a review of its own, one
+reading its runs (C1 to C8), and the clock-gate change of that closure had a review of its own, one
 reviewer working concrete cases through the RTL and simulating them (G1 to G5).
 
 Each row names the run that must show the fix. Bench runs are the testbench's ``+test=`` runs, model runs
@@ -205,7 +205,8 @@ been run against each row so far.
      - ir check of top sign-off 3
      - 2.06% on VSS and 2.01% on VDD in top sign-off 3 with the slices at no power. Then M5 straps at 1.2 um
        over each table SRAM and 0.48 um M8 straps at 1.12 um over each slice: 1.92% (VDD) and 1.96% (VSS)
-       with each slice at its own 37.58 mW (closure 1): closed
+       with each slice at its own 37.58 mW (closure 1): closed. 1.77% (VDD) and 1.89% (VSS) with each slice at its
+       own 37.54 mW (closure 2)
    * - C2
      - Idle standard-cell power is 18.5% of full load against 15% (est.). 918 of a slice's 4,603 clock pins
        and 790 of the top's sit on always-on branches and are clocked on every idle edge, most of them
@@ -216,7 +217,8 @@ been run against each row so far.
        the ungated clock. Reviewed as G1 to G5.
      - bench and coverage at both levels, the review's lockstep simulations, idle power script on the
        closure layouts
-     - idle 4.65% of full load (project scripts 3, est.); benches, coverage and review pass
+     - idle 4.65% of full load (project scripts 3, est.); benches, coverage and review pass. 4.54% (2.80 of 61.57 mW) with the SPEFs of both levels at TT
+       (closure 2)
    * - C3
      - The steer and band taps stand half a micron apart at the ends of equal leaves and arrive 14.6 ps
        apart at SS (project scripts 2). Each branch buffer drove its four leaves as one net, so the
@@ -228,7 +230,8 @@ been run against each row so far.
      - flat timing of the closure layouts, tap spread at SS and FF
      - leaves of one column within 4.4 ps, but the columns 11 ps apart and the spread 15.4 ps at SS (project scripts 3).
        The router took the west half of the root net 28 um longer, so the leaf buffers of early taps now get
-       their RVT twin after routing: 7.85 ps at SS and 7.6 ps at FF (closure 1): closed
+       their RVT twin after routing: 7.85 ps at SS and 7.6 ps at FF (closure 1): closed. 5.7 ps at SS and 1.7 ps at
+       FF (closure 2)
    * - C4
      - Flop skew is 85.0 of 100 ps. The top's gated branches reach their registers 30 to 60 ps after the
        slice's, because the region gates are the wrapper's ICGx1, which took 116 ps at SS to drive the
@@ -239,7 +242,8 @@ been run against each row so far.
      - flat timing of the closure layouts, skew and hold by tap pair
      - every branch padded to the slice at the tree (top route 3), but always-on registers straight on a head arrive early: skew 187.2 ps at SS, port skew fails (top sign-off 3).
        With a head each for the always-on registers and the group gates: flop skew 70.0 ps at SS and
-       52.4 ps at FF, port skew 12.3 ps (closure 1): closed
+       52.4 ps at FF, port skew 12.3 ps (closure 1): closed. Flop skew 82.5 ps at SS and 50.8 ps at FF, port
+       skew 25.6 ps (closure 2), higher because the slice's insertion delay fell to 309.4 ps
    * - C5
      - The outline is 212.66 x 293.76 um, 1.38:1 against the specification's 1.4:1, and the utilization
        script held the top to 54% for 55%.
@@ -250,7 +254,9 @@ been run against each row so far.
      - utilization script and ``make check-floorplan-toe_top`` on the closure layouts, die-area goals
      - die 211.01 x 295.38 um, 1.400:1, 62,329 um2; top 54.98%; slice 54.058% misses by 9 um2 of keep-out (project scripts 3).
        Sized on the keep-outs where the SRAMs land, the slice starts at 53.997% and the top at 54.715%, but
-       the slice came out one row taller and the die is 1.406:1 (closure 1): open for the ratio
+       the slice came out one row taller and the die is 1.406:1 (closure 1). With the slice's height solved from
+       the engine's ratio, the die is 211.23 x 295.38 um, 1.398:1, 62,393 um2, the slice 11,894 um2, and the
+       utilization script reads 53.977% and 54.908% (closure 2): closed
    * - C6
      - The top of top route 2 was built on the r6 slice views and merged with r7's GDS.
      - minor
@@ -258,7 +264,9 @@ been run against each row so far.
      - slice sign-off 3, top sign-off 3
      - slice and top rebuilt into build/r8 from 8abe0c5 and a1923a0 to 5d9fa88 (top from the tree on); the last-edit stages crashed, so not yet from one commit.
        Both levels rebuilt into build/r9 by make signoff (slice from d148089, top from 38b1fe7, same slice
-       inputs) and signed off with --record: slice PASS, top OPEN on reset removal (closure 1)
+       inputs) and signed off with --record: slice PASS, top OPEN on reset removal (closure 1). One make signoff
+       from a clean checkout of 8e83071 into build/r10 at 8 threads: SIGNOFF PASS at both levels, every project
+       script passes (closure 2): closed
    * - C7
      - CI took about 30 minutes against the 20-minute aim, most of it the top's mutant check.
      - minor
@@ -275,7 +283,8 @@ been run against each row so far.
      - Buffers after the tree until removal has 40 ps at the fast corner (``flow/toe_top/edits.tcl``), chosen from
        a trial whose routed removal came out 25 ps below its estimate. Recovery has over 400 ps to spare.
      - slack check of the next top sign-off, flat hold at FF
-     - committed, not yet built: open
+     - six buffers on placement wires (47.7 ps); at sign-off removal keeps 58.6 ps at SS, 42.4 ps at TT and
+       33.4 ps at FF, and flat hold at FF passes at +7.6 ps (closure 2): closed
    * - G1
      - The top's credit gate took the steering decision in its enable. That starts at the context read
        and reaches the gate's early clock pin about 30 ps late at SS (est.).

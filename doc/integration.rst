@@ -4,13 +4,12 @@ Kastelruth-TOE integration notes
 The controller places two copies of the engine, one per x16 port. Each copy is the hard macro ``toe_top``
 with its four ``toe_slice`` partitions already merged into its layout, so the chip sees one block per
 port with one clock, one reset and its own scan chains. The figures below come from the runs named beside
-them in ``runs/``, those of the closure layouts in build/r9 (``closure 1``, ``top route 4``) unless another
-run is named. Every timing figure rests on the SRAMs' typical-only views and is an estimate.
+them in ``runs/``, those of the closure layouts in build/r10 (``closure 2``) unless another run is named. Every timing figure rests on the SRAMs' typical-only views and is an estimate.
 
 Outline and placement
 ---------------------
 
-The engine is a rectangle of 210.688 x 296.190 um (62,404 um2, 1.406:1) with the slices in a 2x2 grid and
+The engine is a rectangle of 211.228 x 295.380 um (62,393 um2, 1.398:1) with the slices in a 2x2 grid and
 the top's logic in the central cross. The engine is built and timed in R0. ASAP7 allows no SRAM turned by 90 degrees, so R90 and
 R270 are excluded, and a mirrored placement has not been checked against the controller's floorplan, which
 expects ingress on the west edge and egress on the east edge. The core stands 1.08 um inside the die
@@ -22,15 +21,15 @@ may route over the macro on M8 and M9 only where the engine's own supply straps 
 Pins
 ----
 
-=====================================  ====  =======  ================================================
-ports                                  side  layer    notes
-=====================================  ====  =======  ================================================
-``ig0_*``, ``ig1_*`` (132 pins)        west  M4       within the band's height
-``eg0_*``, ``eg1_*`` (138 pins)        east  M4       within the band's height
-``core_clk``                           south  (LEF)   mid-south, at the end of the channel
-``core_rst_n``, ``scan_*``             south  (LEF)   beside ``core_clk``
-``VDD``, ``VSS``                       top   M9       one LEF pin shape per pad
-=====================================  ====  =======  ================================================
+=====================================  =====  =======  ================================================
+ports                                  side   layer    notes
+=====================================  =====  =======  ================================================
+``ig0_*``, ``ig1_*`` (132 pins)        west   M4       within the band's height
+``eg0_*``, ``eg1_*`` (138 pins)        east   M4       within the band's height
+``core_clk``                           south  (LEF)    mid-south, at the end of the channel
+``core_rst_n``, ``scan_*``             south  (LEF)    beside ``core_clk``
+``VDD``, ``VSS``                       top    M9       one LEF pin shape per pad
+=====================================  =====  =======  ================================================
 
 Supply
 ------
@@ -44,14 +43,14 @@ redistribution must be counted against a budget of its own, outside this one.
 ==========  ============================================  ============================================
 net         supply current at TT                          source
 ==========  ============================================  ============================================
-``VDD``     273 mA (191.0 mW at 0.7 V)                    power of the workload run, with SRAM estimates
+``VDD``     272 mA (190.7 mW at 0.7 V)                    power of the workload run, with SRAM estimates
 ``VSS``     equal to ``VDD``                              
 ==========  ============================================  ============================================
 
-The power is the top's workload run with each slice counted at its own run's 37.58 mW and each table SRAM
-at its view's power plus 1.4 mW. There are 24 pads a net, about 11.4 mA a pad on average. The static drop
-was 1.92% on ``VDD`` and 1.96% on ``VSS`` at the top, worst at the supply nodes of ``u_slice1`` and
-``u_slice2``, and 0.48% inside a slice, so the engine uses about 2.4% of the 3%.
+The power is the top's workload run with each slice counted at its own run's 37.54 mW and each table SRAM
+at its view's power plus 1.4 mW. There are 24 pads a net, about 11.3 mA a pad on average. The static drop
+was 1.77% on ``VDD`` and 1.89% on ``VSS`` at the top and 0.49% inside a slice, so the engine uses about
+2.4% of the 3%.
 
 Clock
 -----
@@ -66,13 +65,13 @@ ports. Insertion delay from the pin to the registers, as flat timing measured it
 ================  =================  =================  ==================================
 corner            insertion, min     insertion, max     mean
 ================  =================  =================  ==================================
-SS                489.7 ps           565.7 ps           542.3 ps
-FF                301.8 ps           355.4 ps           336.6 ps
+SS                436.5 ps           522.7 ps           490.9 ps
+FF                273.1 ps           327.4 ps           305.0 ps
 ================  =================  =================  ==================================
 
 The ingress registers sit on the ingress tap and the egress registers on the egress tap. Sign-off's mean
-arrival at the top's port registers, which the port budgets count from, was 480.5 ps at SS, 367.2 ps at TT
-and 303.1 ps at FF, with every port register within 12.3 ps of it at SS.
+arrival at the top's port registers, which the port budgets count from, was 423.2 ps at SS, 321.7 ps at TT
+and 264.9 ps at FF, with every port register within 25.6 ps of it at SS.
 
 Port budgets
 ------------
@@ -104,7 +103,7 @@ Scan
 
 The engine has 38 chains: 6 at the top (``scan_in[5:0]``, ``scan_out[5:0]``) of 956 or 957 flops, and 8 in
 each slice (``scan_in[37:6]``) of 575 or 576 flops. The netlist has 24,147 scan flops, all on chains, and the
-scan shift simulation of ``closure 1`` flushed every chain. ``scan_en`` selects shift and ``scan_mode`` holds the reset at the pin and opens the
+scan shift simulation of ``closure 2`` flushed every chain. ``scan_en`` selects shift and ``scan_mode`` holds the reset at the pin and opens the
 clock gates through their test enables. Shift runs at 100 MHz. Lockup latches (``DLLx1``) sit where a chain
 crosses from one tap to another, so a chain may be shifted across the engine at that rate without hold
 fixes of the chip's own.
@@ -130,7 +129,6 @@ that view for the SRAMs, so the SRAM timing in the slow and fast Liberty is an e
 Open items
 ----------
 
-The slice is signed off (SIGNOFF PASS) and the top is OPEN on one item listed in ``signoff/pending``: removal
-at the reset synchroniser misses by 14.6 ps against the reset input's budget. A fix is committed and not yet
-built. The outline is 1.406:1 against the specification's
-1.4:1. The hand-off views of the closure layouts have not been built with ``make handoff`` yet.
+Both levels give SIGNOFF PASS on the layouts of ``closure 2`` and ``signoff/pending`` is empty. The SRAM
+timing and power in every view rest on the SRAMs' typical-only views and are estimates. A mirrored
+placement of the engine has not been checked against the controller's floorplan.

@@ -360,7 +360,9 @@ the mean of the whole branch. The registers behind the group gates dominated tha
 registers on the same head came 126 ps early (``u_credit/returned_class`` at 318.5 ps against a mean of
 444.5 ps), which failed the port skew of top sign-off 3. With a head each, both are padded to the slice's
 insertion delay. In ``top route 4`` the worst port register stood 12.3 ps from the mean at SS, and the flop
-skew across both levels was 70.0 ps at SS (``closure 1``). Always-on registers join the tap of their zone
+skew across both levels was 70.0 ps at SS (``closure 1``). In ``closure 2`` the port registers stood within
+25.6 ps of the mean and the flop skew was 82.5 ps at SS, because the slice's own insertion delay fell to
+309.4 ps while the top's band branch spread from 287.5 to 316.6 ps around it. Always-on registers join the tap of their zone
 in x, the same zones that order the scan chains, and gated registers follow their gate, so no shift path
 crosses taps except through a lockup latch. After the tree, ``flow/toe_top/clock.tcl`` pads every branch,
 gated or always-on, with BUFx4 cells until its mean arrival matches the slice's insertion delay, which the
@@ -380,7 +382,8 @@ the leaf buffers of the early taps their RVT twin, which has the same layout and
 SS, so no wire changes. It tries all 256 choices and keeps the one with the least spread. On the routed
 database of ``top route 3`` this took the spread at the taps from 16.7 to 5.8 ps (slow corner, late
 arrivals, the four east leaf buffers swapped). In ``top route 4`` it went from 14.3 to 8.5 ps, and flat timing
-read 7.85 ps at SS and 7.6 ps at FF (``closure 1``).
+read 7.85 ps at SS and 7.6 ps at FF (``closure 1``). In ``closure 2`` it went from 7.3 to 6.0 ps, and flat
+timing read 5.7 ps at SS and 1.7 ps at FF.
 
 The SRAM clock pins of both levels are taken off their nets before the tree is built, so that the tree
 builder does not balance them on a macro tree of their own, and are hung back on a buffer of their own
@@ -872,36 +875,65 @@ on the bench of this change, 4 threads, 700 s for the mutants). Mutant 12 fails 
 after reset, expected low until edge 133" and mutant 8 with "lane 1 class 1 late credit 0: slice 0 still
 waits". The gate-level runs of the bench were not repeated for this change.
 
+Timing across the taps
+----------------------
+
+Every path that launches on one tap and captures on another sees the tree below their common point twice,
+once late and once early, so the 5% derates cost it setup and hold that a path on one tap does not pay.
+Flat timing therefore reports each launch and capture tap pair, over the four top taps and the four slice
+pins, with its path count, worst setup and hold slack, the late clock delay on each unshared side, what OCV
+costs there (late minus early arrival over both sides) and which side holds the hold buffers of its worst
+hold paths. The table gives the worst pair of each class on the layouts of ``closure 2``, and the per-pair
+tables are in ``tap pairs 2``.
+
+==========================  ========  =======  =======  =======  ================
+class                       setup SS  hold FF  OCV SS   OCV FF   hold buffers,
+                                                                 top / slice (FF)
+==========================  ========  =======  =======  =======  ================
+region gate enable          145.6     124.9    83.5     51.9     0 / 0
+slice root gate enable      267.5     102.0    95.2     59.9     0 / 18
+slice to slice over eph\_   664.0     69.9     111.6    68.0     0 / 356
+slice to slice over epv\_   634.5     146.4    111.1    67.4     0 / 124
+slice to top                152.3     15.5     114.8    73.3     6 / 0
+top tap to top tap          39.1      7.6      103.9    66.7     269 / 0
+top to slice                380.9     43.3     106.9    67.3     0 / 1,632
+==========================  ========  =======  =======  =======  ================
+
+Figures are in ps. Paths inside one slice or one top tap are listed by flat timing as well (13.5 ps setup at
+SS and 8.2 ps hold at FF at worst) but share their whole tree below the tap. The hold buffers of the
+cross-tap paths sit on the capture side in every class: the slices' flows fix the top-to-slice and epoch
+paths at their input registers, and the top fixes the slice-to-top and top-to-top paths.
+
 Known risks
 -----------
 
 Each risk of the requirements is listed with the figure that closes it and the run that measured it. The
 timing figures come from flat timing across both levels with the SRAMs' typical-only views (est.), on the
-closure layouts in build/r9 (``closure 1``). The tap-pair figures come from the tap-pair table of
-``scripts/flat_timing.tcl``, which was run for ``func`` at SS and FF; the shift runs report slack, skew and
-spread but no tap pairs.
+layouts that ``make signoff`` built from commit ``8e83071`` (``closure 2``). The tap-pair figures come from
+the tap-pair table of ``scripts/flat_timing.tcl``, which was run for ``func`` at SS and FF; the shift runs
+report slack, skew and spread but no tap pairs.
 
 =========================================  ===================================================================
 risk                                       status
 =========================================  ===================================================================
 select loop with SLVT capped at 25%        closed at ``WINDOW_DEPTH`` 6 with no SLVT cell (0% SLVT). The worst
-                                           setup path of the engine is in a slice at 6.1 ps at SS. Depths
+                                           setup path of the engine is in a slice at 13.5 ps at SS. Depths
                                            above 6 are not built.
-setup against hold on cross-tap paths      closed. The worst cross-tap hold at FF is 12.4 ps top tap to top
-                                           tap, 12.9 ps slice to top, 60.9 ps top to slice and 81.6 ps on the
-                                           epoch links, and the worst cross-tap setup at SS is 70.2 ps (top
-                                           tap to top tap). OCV on the unshared tree is at most 128 ps at SS
-                                           and 82 ps at FF, late minus early over both sides. The reset
-                                           input's removal check is open (4.8 ps short at FF, flat).
-root-level gates on the unshared paths     gating checks met. The region gate enables keep 92.1 ps of setup
-                                           at SS and 111.5 ps of hold at FF, the slice root gates 328.7 ps
-                                           and 100.5 ps, with the always-on groups gated for the idle target.
+setup against hold on cross-tap paths      closed. The worst cross-tap hold at FF is 7.6 ps top tap to top
+                                           tap, 15.5 ps slice to top, 43.3 ps top to slice and 69.9 ps on the
+                                           epoch links, and the worst cross-tap setup at SS is 39.1 ps (top
+                                           tap to top tap). OCV on the unshared tree is at most 114.8 ps at SS
+                                           and 73.3 ps at FF, late minus early over both sides. Removal at the
+                                           reset synchroniser keeps 33.4 ps at FF in the top's sign-off.
+root-level gates on the unshared paths     gating checks met. The region gate enables keep 145.6 ps of setup
+                                           at SS and 124.9 ps of hold at FF, the slice root gates 267.5 ps
+                                           and 102.0 ps, with the always-on groups gated for the idle target.
 steering to all four slices                closed on timing. From the steering tap the worst setup slack at
-                                           SS to slices 0, 1, 2 and 3 is 485.0, 498.9, 559.1 and 540.3 ps.
+                                           SS to slices 0, 1, 2 and 3 is 453.9, 380.9, 628.9 and 509.0 ps.
                                            The testbench's latency run measured 12 cycles against the bound
                                            of 14.
 =========================================  ===================================================================
 
 The hold buffers on the cross-tap paths sit on the slice side. On their worst hold paths the top-to-slice
-pairs carry 2,124 slice hold buffers and no top ones, the epoch links 480, all in the slices, and the
-slice-to-top pairs 156, all at the top.
+pairs carry 1,632 slice hold buffers and no top ones, the epoch links 480, all in the slices, and the
+slice-to-top pairs 6, all at the top (func at FF, closure 2).

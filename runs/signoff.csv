@@ -4,32 +4,32 @@ toe_slice,bench_ingress_x1000,2000
 toe_slice,bench_random_egress_x1000,1997
 toe_slice,bench_random_ingress_x1000,2000
 toe_slice,bench_single_slice_x1000,1000
-toe_slice,cell_area_um2,4744.92
-toe_slice,core_area_um2,11421.3
-toe_slice,die_area_um2,11889.1
+toe_slice,cell_area_um2,4743.94
+toe_slice,core_area_um2,11425.9
+toe_slice,die_area_um2,11893.7
 toe_slice,excepted_endpoints,0
 toe_slice,exceptions,4
-toe_slice,hold_slack_ns,0.009868
+toe_slice,hold_slack_ns,0.007014
 toe_slice,period_ns,1.176
-toe_slice,power_mw,37.5833
-toe_slice,setup_slack_ns,0.006121
+toe_slice,power_mw,37.5356
+toe_slice,setup_slack_ns,0.013522
 toe_slice,synth_cells,32452
 toe_slice,timed_endpoints,19400
-toe_slice,wire_length_um,252038
+toe_slice,wire_length_um,251571
 toe_top,bench_egress_x1000,2000
 toe_top,bench_ingress_x1000,2000
 toe_top,bench_random_egress_x1000,1997
 toe_top,bench_random_ingress_x1000,2000
 toe_top,bench_single_slice_x1000,1000
-toe_top,cell_area_um2,5014.63
-toe_top,core_area_um2,61303.5
-toe_top,die_area_um2,62403.7
+toe_top,cell_area_um2,4996.54
+toe_top,core_area_um2,61292.9
+toe_top,die_area_um2,62392.5
 toe_top,excepted_endpoints,0
 toe_top,exceptions,4
-toe_top,hold_slack_ns,-0.01463
+toe_top,hold_slack_ns,0.007612
 toe_top,period_ns,1.176
-toe_top,power_mw,191
-toe_top,setup_slack_ns,0.039807
+toe_top,power_mw,190.659
+toe_top,setup_slack_ns,0.039074
 toe_top,synth_cells,34398
 toe_top,timed_endpoints,24778
-toe_top,wire_length_um,267163
+toe_top,wire_length_um,266701
