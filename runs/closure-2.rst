@@ -130,7 +130,9 @@ match the ones the top's sign-off recorded); the slice's GDS changed by its merg
 The Makefile's handoff now reads the signed-off databases without any stage target (commit ``511764c``),
 and the views were then written by hand with the same commands: 22 views of both levels in build/handoff with their ``MANIFEST``, which names
 commit ``8e83071``, reads PASS for both levels and marks the tree dirty, because ``--record`` had rewritten
-``runs/signoff.csv`` in the checkout.
+``runs/signoff.csv`` in the checkout. The fixed target itself, run from commit ``d726ed2`` on the same build
+(``make handoff FLOW_BUILD=build/r10 FLOW_CORES=4`` with the sign-off and hand-off folders named), took 1 min
+48 s, rebuilt nothing, and wrote the same 22 views: the checksums of the two manifests agree file for file.
 
 Pictures: ``toe_top_route.png``, ``toe_slice_route.png`` and ``toe_top_clocks.png``, scaled down from the
 flow's final report images of this build.
