@@ -873,7 +873,8 @@ after a reset (Kastelruth-TOE interface, Reset) and the order of late credits af
 and the top's check went to 29 of 30 and 19 of 20 (``signoff run --only lock,design,bench,coverage,mutants``
 on the bench of this change, 4 threads, 700 s for the mutants). Mutant 12 fails with "ready 1111 at edge 132
 after reset, expected low until edge 133" and mutant 8 with "lane 1 class 1 late credit 0: slice 0 still
-waits". The gate-level runs of the bench were not repeated for this change.
+waits". With this bench the gate-level runs pass on the synthesized and final netlists of ``closure 2`` (``signoff run
+--only lock,design,gatesim``, 24 of 24).
 
 Timing across the taps
 ----------------------
