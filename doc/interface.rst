@@ -73,9 +73,9 @@ ig0_ready, ig1_ready   out    1       ingress descriptor accepted when valid and
 ig0_data, ig1_data     in     64      ingress descriptor
 eg0_valid, eg1_valid   out    1       egress descriptor present, one per cycle at most
 eg0_data, eg1_data     out    64      egress descriptor, sequence field stamped
-eg0_crd_valid, eg1_..  in     1       the fabric returns one credit of ``eg*_crd_class``
-eg0_crd_class, eg1_..  in     2       class of the returned credit
-eg0_crd_ready, eg1_..  out    1       credit returns are counted, low in reset and during the sweeps
+eg{0,1}_crd_valid      in     1       the fabric returns one credit of ``eg*_crd_class``
+eg{0,1}_crd_class      in     2       class of the returned credit
+eg{0,1}_crd_ready      out    1       credit returns are counted, low in reset and during the sweeps
 scan_en                in     1       scan shift enable
 scan_mode              in     1       test mode, takes the reset from the pin
 scan_in                in     38      chains: top in 5:0, slice k in 8k+13:8k+6
@@ -199,8 +199,10 @@ cfg_wdata       in     28     rule row to write
 cfg_rvalid      out    1      access done, one per request
 cfg_rdata       out    28     rule row read
 cfg_ready       out    1      the rule sweep is done
-eph_in, eph_out in/out 16     horizontal epoch link
-epv_in, epv_out in/out 16     vertical epoch link
+eph_in          in     16     horizontal epoch link, from the neighbour
+eph_out         out    16     horizontal epoch link, to the neighbour
+epv_in          in     16     vertical epoch link, from the neighbour
+epv_out         out    16     vertical epoch link, to the neighbour
 scan_en         in     1      scan shift enable
 scan_mode       in     1      test mode
 scan_in         in     8      chains

@@ -19,11 +19,11 @@ top place 2             placement    +24.6  0        +1.8   --        --      4,
 CI flow 1 (W=6)         global pl.   --     --       --     --        --      --        `CI flow 1 <ci-flow-1.rst>`_
 slice place 4 (W=6)     placement    +39.6  0        -20.2  --        --      4,451     `slice place 4 <slice-place-4.rst>`_
 slice route 1 (r1, r2)  global rt.   --     --       --     671       --      --        `slice route 1 <slice-route-1.rst>`_
-slice route 2 (r4)      sign-off     -0.9   -0.9     +4.8   0         0       4,664     `slice route 2 <slice-route-2.rst>`_, `sign-off <slice-signoff-1.rst>`_
-top route 1 (r4)        sign-off     +4.6   0        +3.9   0         0       4,954     `top route 1 <top-route-1.rst>`_, `sign-off <top-signoff-1.rst>`_
+slice route 2 (r4)      sign-off     -0.9   -0.9     +4.8   0         0       4,664     `slice route 2 <slice-route-2.rst>`_, `sign-off <slice-signoff-1.rst>`__
+top route 1 (r4)        sign-off     +4.6   0        +3.9   0         0       4,954     `top route 1 <top-route-1.rst>`_, `sign-off <top-signoff-1.rst>`__
 top taps 1 (5 trials)   clock tree   --     --       --     --        --      --        `top taps 1 <top-taps-1.rst>`_
-slice route 3 (r6, r7)  sign-off     +4.6   0        +10.5  0         0       4,684     `slice route 3 <slice-route-3.rst>`_, `sign-off <slice-signoff-2.rst>`_
-top route 2 (r7)        sign-off     +15.9  0        +10.2  0         0       4,983     `top route 2 <top-route-2.rst>`_, `sign-off <top-signoff-2.rst>`_
+slice route 3 (r6, r7)  sign-off     +4.6   0        +10.5  0         0       4,684     `slice route 3 <slice-route-3.rst>`_, `sign-off <slice-signoff-2.rst>`__
+top route 2 (r7)        sign-off     +15.9  0        +10.2  0         0       4,983     `top route 2 <top-route-2.rst>`_, `sign-off <top-signoff-2.rst>`__
 project scripts 2       flat timing  +4.6   0        +6.9   --        --      --        `project scripts 2 <metrics-2.rst>`_
 slice route 4 (r8)      sign-off     -2.5   -2.5     +9.7   0         0       4,745     `slice route 4 <slice-route-4.rst>`_
 top route 3 (r8)        sign-off     +41.8  0        +4.5   0         16,458  5,006     `top route 3 <top-route-3.rst>`_

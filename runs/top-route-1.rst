@@ -22,14 +22,14 @@ top taps at the corners of their zones. The outer leaves stay short, because the
     Tap egress   at  209.95  173.07, leaf  70.05 um against  93.24 um to the slice pins
     Flops clocked from a tap other than their scan zone's: 0
 
-==========================  =======================================================
-tap                         arrival at SS (ps)
-==========================  =======================================================
+============================  =======================================================
+tap                           arrival at SS (ps)
+============================  =======================================================
 ``u_slice0`` to ``u_slice3``  229.4, 228.8, 232.4, 232.2
-ingress, steer, band,       216.2, 224.3, 224.1, 214.9
+ingress, steer, band,         216.2, 224.3, 224.1, 214.9
 egress
-spread                      17.4, against 15
-==========================  =======================================================
+spread                        17.4, against 15
+============================  =======================================================
 
 Below the taps the always-on branches were padded to the slice's insertion with one to four BUFx4 each
 (242.5 to 258.9 ps mean from the tap). The gated branches could not be padded down: the band's gate

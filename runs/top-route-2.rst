@@ -16,14 +16,14 @@ All eight leaves now come out at the same length, and the tap spread fell from 1
     Tap band     at  106.38  135.54, leaf  71.05 um against  71.24 um to the slice pins
     Tap egress   at  209.95  173.07, leaf  70.05 um against  71.24 um to the slice pins
 
-==========================  ====================  ====================
-tap                         top route 1 (ps)      top route 2 (ps)
-==========================  ====================  ====================
+============================  ====================  ====================
+tap                           top route 1 (ps)      top route 2 (ps)
+============================  ====================  ====================
 ``u_slice0`` to ``u_slice3``  229.4 to 232.4        221.1 to 223.0
-ingress, steer, band,       216.2, 224.3, 224.1,  216.0, 212.8, 212.3,
-egress                      214.9                 215.1
-spread                      17.4                  10.7
-==========================  ====================  ====================
+ingress, steer, band,         216.2, 224.3, 224.1,  216.0, 212.8, 212.3,
+egress                        214.9                 215.1
+spread                        17.4                  10.7
+============================  ====================  ====================
 
 The gated branches still reach their registers later than the slice's 244.8 ps insertion below its pin:
 ingress 274.9 ps, band 272.3 ps and egress 304.8 ps on the mean (est.), so the flop skew across the

@@ -69,6 +69,7 @@ Worst slack in ``func`` by corner, IR drop and mutants::
     ir drop/VSS        5.6193 % (at most 2), 39.3 mV at u_slice0 (51.984, 234.073)
     mutants all        86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent); see build/signoff/toe_top/mutants/mutants.csv
     mutants control    95 % (at least 70), 19 of 20 caught (0 others proved equivalent); see build/signoff/toe_top/mutants/mutants.csv
+
 The IR drop peaks at the north slices, the blocks furthest from the supply pins, with 177 mW of the 193 mW
 total in the SRAMs and slices by their views. Sizing the top's M8 and M9 grid and its supply pins for that
 current is open.
