@@ -119,16 +119,20 @@ view                          corners and modes
 ============================  ======================================================
 GDS, LEF, netlist             one each per level
 Liberty                       slow (SS), typical (TT), fast (FF)
-SPEF                          SS, TT, FF
+SPEF                          SS, TT, FF (one extraction: the same file three times)
 SDC                           ``func`` and ``shift``
 ============================  ======================================================
 
 The SRAMs have a typical view only. Every slow and fast figure of the engine, its Liberty included, uses
 that view for the SRAMs, so the SRAM timing in the slow and fast Liberty is an estimate.
 
+One set of RC rules serves the slow and the fast corner here (the sign-off's corners note), so the three SPEF files of
+a level hold the same extraction under three names.
+
 Open items
 ----------
 
-Both levels give SIGNOFF PASS on the layouts of ``closure 2`` and ``signoff/pending`` is empty. The SRAM
+Both levels give SIGNOFF PASS on the layouts of ``closure 2``, and again at the release bars in ``release 1.0``,
+which rebuilt the same layouts byte for byte from a clean checkout. ``signoff/pending`` is empty. The SRAM
 timing and power in every view rest on the SRAMs' typical-only views and are estimates. A mirrored
 placement of the engine has not been checked against the controller's floorplan.

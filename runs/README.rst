@@ -34,4 +34,7 @@ project scripts 4       flat timing  +6.1   --       -4.8   --        --      --
 slice route 6 (r10)     sign-off     +13.5  0        +7.0   0         0       4,744     `closure 2 <closure-2.rst>`_
 top route 5 (r10)       sign-off     +39.1  0        +7.6   0         0       4,997     `closure 2 <closure-2.rst>`_
 project scripts 5       flat timing  +13.5  --       +7.6   --        --      --        `closure 2 <closure-2.rst>`_
+release 1.0, slice      sign-off     +13.5  0        +7.0   0         0       4,744     `release 1.0 <release-1.0.rst>`_
+release 1.0, top        sign-off     +39.1  0        +7.6   0         0       4,997     `release 1.0 <release-1.0.rst>`__
+release 1.0, scripts    flat timing  +13.5  --       +7.6   --        --      --        `release 1.0 <release-1.0.rst>`__
 ======================  ===========  =====  =======  =====  ========  ======  ========  =======================================================================
