@@ -2,6 +2,20 @@
 
 LEVELS := toe_slice toe_top
 
+# Grade: 850 is release 1.0, 950 runs core_clk at 1.052 ns in the same
+# footprint. The grade selects the period (through TOE_GRADE), the sign-off
+# configurations and every build folder, so both grades build from one checkout.
+GRADE ?= 850
+ifeq ($(GRADE),850)
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),950)
+GRADE_SUFFIX := _950
+else
+$(error GRADE is 850 or 950, not $(GRADE))
+endif
+GRADE_FOLDER := $(subst _,,$(GRADE_SUFFIX))
+config = signoff/$(1)$(GRADE_SUFFIX).toml
+
 .PHONY: ci ci-flow ci-early model
 
 # CI: the source checks of each level and the flow stage run side by side. The
@@ -12,11 +26,27 @@ CI_SIGNOFF_CORES_toe_top := 6
 CI_SIGNOFF_CORES_toe_slice := 2
 .PHONY: $(CI_SIGNOFF) ci-flow-early
 
+# The 950 MHz grade shares the RTL and the bench, so CI gives it the lock check
+# and its own flow stage with the slice's early sign-off.
 ci:
-	$(MAKE) -k -j3 $(CI_SIGNOFF) ci-flow-early
+	$(MAKE) -k -j4 $(CI_SIGNOFF) ci-flow-early ci-grade
 
 $(CI_SIGNOFF): ci-signoff-%:
 	signoff run signoff/$*.toml -j $(CI_SIGNOFF_CORES_$*) --only lock,design,bench,coverage,mutants --out build/signoff/ci_$*
+
+.PHONY: ci-grade ci-lock
+# Three threads, so that the four jobs fit the machine's 15 cores
+ci-grade:
+	$(MAKE) GRADE=950 ci-lock
+	$(MAKE) GRADE=950 CI_FLOW_CORES=3 ci-flow
+	$(MAKE) GRADE=950 CI_FLOW_CORES=3 ci-early-toe_slice
+
+ci-lock:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	    signoff run $(call config,$$level) --only lock --out build/signoff/ci_lock_$$level$(GRADE_SUFFIX) || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 ci-flow-early:
 	$(MAKE) ci-flow
@@ -27,12 +57,16 @@ ci-flow-early:
 # line. DFFHQx4 has no scan twin, and RVT is read only for the clock gate.
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 8
-FLOW_BUILD ?= build/flow
+FLOW_BUILD ?= build/flow$(GRADE_FOLDER)
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L *_ASAP7_75t_R
+# SLVT is barred like RVT; the setup repair lifts the bar where it may swap (flow/lib/eco.tcl)
+ifeq ($(GRADE),950)
+FLOW_DONT_USE += *_ASAP7_75t_SL
+endif
 # ORFS runs serially and stops at its first error, also under make ci's -k -j: its
 # floorplan SDC is a side product that a parallel make asks for too early.
 orfs = $(MAKE) -j1 -S -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' TOE_GRADE=$(GRADE) \
 	SLICE_VIEWS=$(CURDIR)/$(FLOW_BUILD)/toe_slice/abstract
 
 FLOW_STAGES := synth floorplan global-place place cts route gds
@@ -40,7 +74,18 @@ FLOW_TARGETS := $(foreach stage,$(FLOW_STAGES) report check-placed check-floorpl
 PLACED_ODB ?= 3_place.odb
 .PHONY: $(FLOW_TARGETS) abstract-toe_slice views-toe_slice
 
+# The 950 MHz grade maps its netlist without the SLVT libraries, because with
+# them loaded ABC changed 3,800 lines of the top's netlist even with every SLVT
+# cell barred. The netlist is then release 1.0's, and the database reads it
+# with SLVT loaded for the setup repair.
+ifeq ($(GRADE),950)
+grade_netlist = $(call orfs,$(1)) ASAP7_USE_VT='LVT RVT' $(CURDIR)/$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v
+else
+grade_netlist = true
+endif
+
 $(addprefix synth-,$(LEVELS)): synth-%:
+	$(call grade_netlist,$*)
 	$(call orfs,$*) synth
 
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-%
@@ -48,6 +93,7 @@ $(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-%
 
 # One ORFS run from synthesis, so the RTL is read once for every stage
 $(addprefix global-place-,$(LEVELS)): global-place-%:
+	$(call grade_netlist,$*)
 	$(call orfs,$*) $(CURDIR)/$(FLOW_BUILD)/$*/results/asap7/$*/base/3_3_place_gp.odb
 
 $(addprefix place-,$(LEVELS)): place-%: floorplan-%
@@ -86,6 +132,11 @@ abstract-toe_slice:
 $(addprefix report-,$(LEVELS)): report-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
 
+# Setup paths of a placed level by class, with what SLVT would give (est.)
+.PHONY: $(addprefix classes-,$(LEVELS))
+$(addprefix classes-,$(LEVELS)): classes-%:
+	$(call orfs,$*) run TOE_VIEW_ODB=$(PLACED_ODB) RUN_SCRIPT=$(CURDIR)/flow/report_classes.tcl RUN_LOG_NAME_STEM=3_classes
+
 # Constraints as the flow reads them, macros and supplies of a placed database
 $(addprefix check-placed-,$(LEVELS)): check-placed-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check_placed TOE_VIEW_ODB=$(PLACED_ODB)
@@ -97,7 +148,7 @@ $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%:
 
 # CI flow stage: the slice from synthesis through global placement, on pinned
 # cores, then the placed checks and the floorplan check on that database
-CI_FLOW_BUILD := build/ci/flow
+CI_FLOW_BUILD := build/ci/flow$(GRADE_FOLDER)
 CI_FLOW_CORES := 4
 ci_flow = $(MAKE) FLOW_BUILD=$(CI_FLOW_BUILD) FLOW_CORES=$(CI_FLOW_CORES)
 CI_SLICE_RESULTS := $(CI_FLOW_BUILD)/toe_slice/results/asap7/toe_slice/base
@@ -117,9 +168,13 @@ ci-early:
 	rm -rf $(CI_FLOW_BUILD)/toe_top
 	$(ci_flow) PLACED_ODB=3_3_place_gp.odb SLICE_VIEW_SOURCE=abstract synth-toe_top
 	@failed=0; \
-	signoff run signoff/toe_slice.toml -j $(CI_FLOW_CORES) -D flow=$(CI_FLOW_BUILD) --early $(CI_SLICE_RESULTS)/3_3_place_gp.odb || failed=1; \
-	signoff run signoff/toe_top.toml -j $(CI_FLOW_CORES) -D flow=$(CI_FLOW_BUILD) --early $(CI_TOP_RESULTS)/1_2_yosys.v || failed=1; \
+	$(MAKE) ci-early-toe_slice || failed=1; \
+	signoff run $(call config,toe_top) -j $(CI_FLOW_CORES) -D flow=$(CI_FLOW_BUILD) --early $(CI_TOP_RESULTS)/1_2_yosys.v || failed=1; \
 	test $$failed -eq 0
+
+.PHONY: ci-early-toe_slice
+ci-early-toe_slice:
+	signoff run $(call config,toe_slice) -j $(CI_FLOW_CORES) -D flow=$(CI_FLOW_BUILD) --early $(CI_SLICE_RESULTS)/3_3_place_gp.odb
 
 # Murphi models of the ordering protocol, run outside CI
 model:
@@ -143,15 +198,15 @@ signoff:
 SIGNOFF_ARGS ?=
 signoff-run:
 	@failed=0; \
-	signoff run signoff/toe_slice.toml -j $(SIGNOFF_CORES) -D flow=$(FLOW_BUILD) $(SIGNOFF_ARGS) || failed=1; \
-	signoff run signoff/toe_top.toml -j $(SIGNOFF_CORES) -D flow=$(FLOW_BUILD) $(SIGNOFF_ARGS) || failed=1; \
+	signoff run $(call config,toe_slice) -j $(SIGNOFF_CORES) -D flow=$(FLOW_BUILD) $(SIGNOFF_ARGS) || failed=1; \
+	signoff run $(call config,toe_top) -j $(SIGNOFF_CORES) -D flow=$(FLOW_BUILD) $(SIGNOFF_ARGS) || failed=1; \
 	test $$failed -eq 0
 
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC.
 # handoff reads the databases that make signoff built and goes through no stage
 # target: writing the slice's views again makes the flow take the top as stale
 # and rebuild it, which a first handoff run did to build/r10 (closure 2).
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(GRADE_FOLDER)
 TOP_FINAL := $(FLOW_BUILD)/toe_top/results/asap7/toe_top/base/6_final.odb
 top_views = $(call level_views,toe_top,6_final.odb,slow) && \
 	$(call level_views,toe_top,6_final.odb,typical) && \
@@ -164,17 +219,19 @@ handoff:
 	test -s $(TOP_FINAL)
 	test -s $(FLOW_BUILD)/toe_slice/abstract/toe_slice_fast.lib
 	$(top_views)
-	scripts/handoff.sh $(FLOW_BUILD) $(HANDOFF) $(SIGNOFF_OUT)
+	scripts/handoff.sh $(FLOW_BUILD) $(HANDOFF) $(SIGNOFF_OUT) $(GRADE)
 
 # The project's own scripts, on the sign-off outputs of both levels: flat
 # timing in both modes at SS and FF, and the targets that the command does not
 # measure. Each script exits non-zero on a miss and on an input it can't read.
-METRICS := build/metrics
+METRICS := build/metrics$(GRADE_FOLDER)
 SIGNOFF_OUT := build/signoff
-flat_timing = TOE_MODE=$(1) TOE_CORNER=$(2) TOE_TOP_OUT=$(SIGNOFF_OUT)/toe_top TOE_SLICE_OUT=$(SIGNOFF_OUT)/toe_slice \
+SLICE_OUT := $(SIGNOFF_OUT)/toe_slice$(GRADE_SUFFIX)
+TOP_OUT := $(SIGNOFF_OUT)/toe_top$(GRADE_SUFFIX)
+flat_timing = TOE_GRADE=$(GRADE) TOE_MODE=$(1) TOE_CORNER=$(2) TOE_TOP_OUT=$(TOP_OUT) TOE_SLICE_OUT=$(SLICE_OUT) \
 	TOE_FLAT_REPORTS=$(METRICS)/flat sta -no_splash -threads 4 -exit scripts/flat_timing.tcl \
 	> $(METRICS)/flat_$(1)_$(2).log 2>&1
-FINAL_ODBS = TOE_SLICE_ODB=$(SIGNOFF_OUT)/toe_slice/layout/final.odb TOE_TOP_ODB=$(SIGNOFF_OUT)/toe_top/layout/final.odb
+FINAL_ODBS = TOE_SLICE_ODB=$(SLICE_OUT)/layout/final.odb TOE_TOP_ODB=$(TOP_OUT)/layout/final.odb
 .PHONY: metrics flat-timing
 
 flat-timing:
@@ -197,10 +254,10 @@ metrics:
 	    $(FINAL_ODBS) openroad -exit -no_splash -threads 1 scripts/$$script.tcl > $(METRICS)/$$script.log 2>&1 || failed=1; \
 	    tail -4 $(METRICS)/$$script.log; \
 	done; \
-	scripts/scan_shift.sh toe_slice $(SIGNOFF_OUT)/toe_slice/layout/final.v || failed=1; \
-	scripts/scan_shift.sh toe_top $(SIGNOFF_OUT)/toe_top/layout/final.v $(SIGNOFF_OUT)/toe_slice/layout/final.v || failed=1; \
+	scripts/scan_shift.sh toe_slice $(SLICE_OUT)/layout/final.v || failed=1; \
+	scripts/scan_shift.sh toe_top $(TOP_OUT)/layout/final.v $(SLICE_OUT)/layout/final.v || failed=1; \
 	scripts/four_state.sh || failed=1; \
-	scripts/idle_power.sh $(SIGNOFF_OUT)/toe_top/layout/final.v $(SIGNOFF_OUT)/toe_slice/layout/final.v \
-	    $(SIGNOFF_OUT)/toe_top/parasitics/TT.spef $(SIGNOFF_OUT)/toe_slice/parasitics/TT.spef || failed=1; \
+	scripts/idle_power.sh $(TOP_OUT)/layout/final.v $(SLICE_OUT)/layout/final.v \
+	    $(TOP_OUT)/parasitics/TT.spef $(SLICE_OUT)/parasitics/TT.spef || failed=1; \
 	$(MAKE) flat-timing || failed=1; \
 	test $$failed -eq 0

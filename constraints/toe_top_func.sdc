@@ -1,7 +1,12 @@
 # toe_top, func mode (ps, fF)
 source /opt/signoff/sdc.tcl
 
-set period [expr {[info exists ::env(PERIOD_PS)] ? $::env(PERIOD_PS) : 1176}]
+# Grade: 850 (release 1.0) or 950, given by the flow and by sign-off
+set grade [expr {[info exists ::env(TOE_GRADE)] ? $::env(TOE_GRADE) : 850}]
+if {![dict exists {850 1176 950 1052} $grade]} {
+  error "TOE_GRADE is 850 or 950, not $grade"
+}
+set period [dict get {850 1176 950 1052} $grade]
 
 # core_clk
 create_clock -name core_clk -period $period [get_ports core_clk]

@@ -57,7 +57,7 @@ proc eco_round {round route_args} {
   global_route -start_incremental
   # Slew and load first: the router's wires are longer than the placement's estimate
   repair_design_helper
-  repair_timing_helper -setup_margin $::toe::eco_margin -hold_margin $::toe::eco_margin
+  repair_timing_grade -setup_margin $::toe::eco_margin -hold_margin $::toe::eco_margin
   detailed_placement
   set nets [eco_moved_nets $before]
   foreach net $nets {
@@ -82,4 +82,67 @@ proc eco_rounds {route_args} {
       return
     }
   }
+}
+
+# Timing repair of both grades
+# The 950 MHz grade repairs setup with the SLVT twins allowed, then hold with
+# them barred again, because a faster cell only takes hold slack away. SLVT
+# cells whose paths keep the margin then go back to LVT to recover leakage.
+proc repair_timing_grade {args} {
+  if {$::env(TOE_GRADE) ne "950"} {
+    repair_timing_helper {*}$args
+    return
+  }
+  set slvt [get_lib_cells *_ASAP7_75t_SL]
+  set barred [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
+  unset_dont_use $slvt
+  set_dont_use $barred
+  repair_timing_helper -setup {*}$args
+  set_dont_use $slvt
+  repair_timing_helper -hold {*}$args
+  slvt_recover $::toe::slvt_recover_margin
+}
+
+# Worst setup slack at an instance's pins, ps
+proc instance_setup_slack {inst} {
+  set worst 1e6
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack * 1e12 < $worst} {
+        set worst [expr {$slack * 1e12}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Each SLVT cell with more than margin_ps of setup slack is tried as its LVT
+# twin, most slack first, and kept as LVT while its pins keep the margin.
+proc slvt_recover {margin_ps} {
+  set candidates {}
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
+      continue
+    }
+    incr total
+    set slack [instance_setup_slack $inst]
+    if {$slack > $margin_ps} {
+      lappend candidates [list $inst $slack ${base}_ASAP7_75t_L $master]
+    }
+  }
+  set restored 0
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    lassign $candidate inst slack twin master
+    replace_cell [$inst getName] $twin
+    if {[instance_setup_slack $inst] < $margin_ps} {
+      replace_cell [$inst getName] $master
+    } else {
+      incr restored
+    }
+  }
+  puts [format "SLVT recovery: %d of %d SLVT cells back to LVT, %d left" $restored $total [expr {$total - $restored}]]
 }

@@ -4,6 +4,8 @@ TOE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 LEVEL_DIR := $(TOE_ROOT)/flow/toe_slice
 export TOE_ROOT
 export TOE_LEVEL = toe_slice
+# Grade: 850 (release 1.0) or 950 (core_clk at 1.052 ns), set by the Makefile
+export TOE_GRADE ?= 850
 
 export PLATFORM = asap7
 export DESIGN_NAME = toe_slice
@@ -17,11 +19,19 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SLANG_ARGS = --no-implicit-memories
 export SDC_FILE = $(LEVEL_DIR)/flow.sdc
 export TOE_FLOW_SDC = $(SDC_FILE)
+# Both grades synthesize at 1176 ps, so the 950 MHz grade starts from the
+# netlist of release 1.0 and keeps its footprint
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export CORNER = WC
 # LVT for logic. The RVT libraries are read only for the clock-gate wrapper's
 # ICGx1_ASAP7_75t_R, and every other RVT cell is barred on make's command line.
+# The 950 MHz grade loads SLVT too. The Makefile bars it like RVT, and only the
+# setup repair after the tree and after routing may swap a cell to its SLVT twin.
+ifeq ($(TOE_GRADE),950)
+export ASAP7_USE_VT = LVT RVT SLVT
+else
 export ASAP7_USE_VT = LVT RVT
+endif
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE :=

@@ -22,6 +22,9 @@ namespace eval toe {
   variable lockup_cell DLLx1_ASAP7_75t_L
   # Setup and hold margin of the timing round on the routed database, ps
   variable eco_margin 10.0
+  # At the 950 MHz grade an SLVT cell goes back to LVT where its pins keep
+  # this much setup slack, ps
+  variable slvt_recover_margin 15.0
   variable pin_layer M5
   # The clock pin sits this far from the core's centre toward the band. The
   # H-tree's leaves to the slices then come out as long as those to the top's

@@ -3,6 +3,13 @@
 # once they are moved onto their pin tracks (9 um2 more than the plan's in slice r8).
 source $::env(TOE_ROOT)/flow/toe_slice/setup.tcl
 
+# The floorplan's own setup repair follows, and it reads no cell list. At the
+# 950 MHz grade it swapped 13 slice cells to SLVT on timing without wires, so
+# the grade bars them here, as every later stage does.
+if {$::env(TOE_GRADE) eq "950"} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 set cell_area [placeable_cell_area]
 set free_area [expr {$cell_area / $::toe::utilization}]
 set core_area $free_area

@@ -18,6 +18,9 @@ namespace eval toe {
   variable lockup_cell DLLx1_ASAP7_75t_L
   # Setup and hold margin of the timing round on the routed database, ps
   variable eco_margin 10.0
+  # At the 950 MHz grade an SLVT cell goes back to LVT where its pins keep
+  # this much setup slack, ps
+  variable slvt_recover_margin 15.0
   variable pin_layer M5
   # Region gates, sized up from the wrapper's ICGx1 by the H-tree script
   variable region_gate_cell ICGx4_ASAP7_75t_R

@@ -2,6 +2,13 @@
 # made tall enough for the top's cells at the starting utilization.
 source $::env(TOE_ROOT)/flow/toe_top/setup.tcl
 
+# The floorplan's own setup repair follows, and it reads no cell list. At the
+# 950 MHz grade it swapped 13 slice cells to SLVT on timing without wires, so
+# the grade bars them here, as every later stage does.
+if {$::env(TOE_GRADE) eq "950"} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 lassign [master_size [[lindex [block_insts $::toe::slice] 0] getMaster]] slice_width slice_height
 lassign [master_size [[lindex [block_insts $::toe::table_sram] 0] getMaster]] table_width table_height
 set width [expr {2 * $slice_width + $::toe::channel}]
