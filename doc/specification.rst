@@ -5,14 +5,15 @@ Kastelruth-TOE is the transaction ordering engine of one x16 port of the acceler
 takes 64-bit descriptors from two ingress lanes of the transaction layer, keeps each stream's descriptors in
 the order that the stream's rule row asks for, and sends them out on two credited egress lanes to the
 accelerator fabric. The engine is built in ASAP7 for 850 MHz (``core_clk``, 1.176 ns) at SS, 0.63 V and 100
-C. It is one top level, ``toe_top``, and four copies of the hardened partition ``toe_slice``, about 121,000
-cells and 24 SRAMs in all.
+C. It is one top level, ``toe_top``, and four copies of the hardened partition ``toe_slice``, with 169,179
+cells and 24 SRAMs in all in the final netlists of release 1.0.
 
 The ports, the descriptor, the ordering rules, the configuration packets and the behaviour in reset are
 given in the Kastelruth-TOE interface, and they are not repeated here. This document explains how the engine
-meets them, and derives its main sizes and margins. The derivations use the planned sizes, and where a run
-has since measured a figure, the text names the run in ``runs/``. Figures that rest on an estimate, or on the
-SRAMs' typical-only views, are marked (est.).
+meets them, and derives its main sizes and margins. The sizes are those built in closure 2 and rebuilt
+unchanged by release 1.0. Where a derivation was worked from the plan's sizes before the first synthesis, the
+text says so and gives the built figure beside it, and where a run has measured a figure, the text names the
+run in ``runs/``. Figures that rest on an estimate, or on the SRAMs' typical-only views, are marked (est.).
 
 Engine
 ------
@@ -270,7 +271,8 @@ buffer that stands right behind its clock pin. The eight leaf ends therefore see
 load, whatever a region hangs below its tap. The band leaves run a detour where their tap is closer than
 the slice pins.
 
-With the die of the floorplan below (163 x 228 um, band 35 um, slices 77.5 x 96.5 um):
+The plan worked out the trunk from its own floorplan (163 x 228 um, band 35 um, slices 77.5 x 96.5 um),
+before the first synthesis. The lengths below are therefore the plan's estimates, not the built tree's.
 
 =======================================  ==========================  =========
 segment                                  arithmetic                  length
@@ -281,7 +283,11 @@ column centre to slice pin or tap        35 / 2 + 96.5 / 2           65.75 um
 root to every tap                                                    222.5 um
 =======================================  ==========================  =========
 
-At about 0.7 ps per um for the buffered M6 and M7 trunk (est.), root to tap takes about 155 ps at SS.
+At about 0.7 ps per um for the buffered M6 and M7 trunk (est.), the plan put root to tap at about 155 ps
+at SS. On the built die of closure 2 (211.228 x 295.380 um, band 57.78 um) the root buffer stands at the die
+centre, 295.380 / 2 = 147.69 um from the south edge, and the eight leaves came out between 69.8 and 70.2 um
+in ``top route 3``, whose band and slice height are the same. Flat timing of closure 2 puts the eight leaf
+ends at 145.7 to 151.4 ps at SS.
 
 Taps, region gates and always-on branches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,7 +328,7 @@ Clock budgets
 budget                             target          how it is met
 =================================  ==============  ============================================================
 tap spread at SS                   15 ps           equal leaf lengths and loads at all eight taps
-root to any flop                   600 ps          about 155 ps to the taps and 300 ps below (est.), about 455 ps
+root to any flop                   600 ps          522.7 ps at most at SS in closure 2 (plan: about 455 ps)
 flop skew across the hierarchy     100 ps          15 ps at the taps leaves 85 ps for both levels' lower trees
 SRAM input hold                    50 ps (views)   SRAM clock pins hang early on their trees, not on delay buffers
 cross-tap hold, OCV at FF          about 20 ps     padded inside the slices through their minimum port delays
@@ -426,90 +432,74 @@ top            5:0                        (none)
 ``u_slice3``   37:30                      7:0
 =============  =========================  ==============================
 
-With about 4,800 flops at each level (est., below), a slice chain holds about 600 flops and a top chain
-about 800, so a load at 100 MHz takes about 8 us.
+The flow cuts the ordered flops of a level into chains of equal length, to within one flop. In the scan
+shift simulation of release 1.0 a slice has 4,602 scan flops, 575 or 576 a chain, and the top with its
+slices 24,147. The top's own six chains therefore hold 24,147 - 4 x 4,602 = 5,739 flops, 956 or 957 a
+chain, and the longest chain sets the load at 957 shifts, about 9.6 us at 100 MHz.
 
 Floorplan
 ---------
 
-The four slices sit in a 2x2 grid, and the top's logic and SRAMs sit in the central cross: a horizontal band
-between the slice rows and a plain 8 um channel between the slice columns. Ingress is on the west edge with
-the context SRAMs, and egress on the east edge with the egress SRAMs.
-
-The sizes in this section come from the planned cell counts. The first synthesis gave about 32,700 cells
-in the slice at ``WINDOW_DEPTH`` 6 and 35,000 in the top's own logic, so the layout is larger than planned
-(run ``slice route 2`` and ``top route 1`` in ``runs/``). At the starting utilizations of 54% in the slice
-and 55% in the band, the slice core is 98.77 x 115.56 um (die 100.93 x 117.72 um, 11,881 um2), the band is
-57.78 um tall, and the engine's die is 211.01 x 295.38 um (62,329 um2, 1.400:1), in run r8 (slice route 4,
-top route 3). The arrangement below is unchanged.
-
-The outline comes to 1.4:1 from the slice's shape. With the slice core w x h, 1.08 um core margins at both
-levels, a channel c and a band b, the die is 2w + c + 6.48 um wide and 2h + b + 6.48 um tall. For the
-slice's core area A = w h = 11,408 um2 at 54% (cells and keep-outs), b = 57.24 um from the top's cells at
-55% and c = 7 um, 1.4:1 gives 2.8 w^2 + (1.6 x 1.08 + 1.4 c + 0.8 x 1.08 - b) w - 2A = 0, so w = 98.7 um
-and h/w = 1.173. The slice's size step solves this equation itself for the slice's own core area, with the
-band that the top's size step gave in closure 1 (b = 58.05 um), and takes the nearest whole row for h. In
-closure 1 the height was instead the nearest row to a fixed aspect of 1.173: the slice came out one row
-taller than the equation gives (115.83 um) and the band one row taller than planned, and the die read
-1.406:1. For A = 11,421 um2 the equation gives w = 98.84 um and h = 115.55 um, 428 rows. The channel is 7 um, one less than two 4 um
-keep-outs, because at 8 um the same shape gives a die of 62,508 um2 against the 62,500 um2 limit. The
-channel keeps no rows either way.
-
-Snapping sets how close the die and the utilization land. The slice height is a whole row (0.27 um) and its
-width a whole site (0.054 um) that holds the area, and the band grows a row at a time. The die height can
-then move by up to 3 x 0.27 = 0.81 um and its width by 2 x 0.054 um, which moves the ratio by at most
-(0.81 + 1.4 x 0.108) / 211 = 0.005. The free area overshoots its target by at most a site of width times
-the core height plus a row of height times its width in the slice (33 um2, 0.21 points at 54%), and by one
-row of the band at the top (57 um2, 0.36 points at 55%). The utilization script therefore holds each level
-between its target less that step and the target, counting the synthesized cells that sized the core,
-since the floorplan's own timing repair changes the area by a few tenths of a percent afterwards.
+The four slices sit in a 2x2 grid, and the top's logic and SRAMs sit in the central cross. The cross is a
+horizontal band between the slice rows and a plain 7 um channel between the slice columns. Ingress is on the
+west edge with the context SRAMs, and egress on the east edge with the egress SRAMs. As built in closure 2,
+and rebuilt unchanged by release 1.0, the engine's die is 211.228 x 295.380 um (62,393 um2, 1.398:1), each
+slice is 101.034 x 117.720 um (11,894 um2) and the band is 57.78 um tall.
 
 ::
 
     +------------------+--+------------------+
     |  u_slice0 (R0)   |ch|  u_slice1 (MY)   |
     +------------------+--+------------------+
-    | ctx  ingress  steer  merge  egress  egr |  band, 35 um
+    | ctx  ingress  steer  merge  egress  egr |  band, 57.78 um
     +------------------+--+------------------+
     |  u_slice2 (MX)   |ch|  u_slice3 (R180) |
     +------------------+--+------------------+
       ig* west       core_clk mid-south    eg* east
 
+Before the first synthesis the plan estimated 27,000 cells in a slice and 13,000 at the top (about 4,800
+scan flops at each level), which gave slices of 77.5 x 96.5 um, a 35 um band and a die of 163 x 228 um.
+The synthesized netlists of release 1.0 hold 20% more cells in a slice and about 2.6 times as many at the
+top, so the sizes below are derived from them. Sign-off holds the slice's die to 11,900 um2 and the
+engine's to 62,500 um2.
+
 Cell area
 ~~~~~~~~~
 
-The cell counts of 27,000 per slice and 13,000 at the top are estimates. We turn them into area with two
-ASAP7 assumptions (est.):
+The size steps (``flow/toe_slice/size.tcl`` and ``flow/toe_top/size.tcl``) count the synthesized cells, with
+each flop at the area of the scan flop that replaces it. SRAMs and tap cells are left out, and the top counts
+only its own logic. The cell counts are those of release 1.0 and the areas those of closure 2, which has the
+same netlists.
 
-- about 4,800 scan flops at each level, at the area of SDFHx1 (1.35 x 0.27 = 0.3645 um2). In a slice the
-  windows (32 entries of about 72 bits) and the matrix (about 1,500 bits) take most of them, and at the top
-  the eight staging FIFOs take about half.
-- every other cell at five placement sites on average (5 x 0.054 x 0.27 = 0.0729 um2), between a NAND2xp5
-  (0.058 um2) and an AOI22xp5 (0.087 um2).
-
-==============  ====================  ===================  ==============
-level           flops                 other cells          cell area
-==============  ====================  ===================  ==============
-slice           4,800 x 0.3645        22,200 x 0.0729      3,368 um2
-top             4,800 x 0.3645        8,200 x 0.0729       2,347 um2
-==============  ====================  ===================  ==============
+=====  ==================  ===========  ======================  ================
+level  cells at synthesis  cell area    starting utilization    free area needed
+=====  ==================  ===========  ======================  ================
+slice  32,452              4,497.1 um2  54%                     8,327.9 um2
+top    34,398              4,814.8 um2  55%                     8,754.2 um2
+=====  ==================  ===========  ======================  ================
 
 The SRAMs are 8.36 x 33.6 um (280.9 um2) for a 128x64 and 14.63 x 6.0 um (87.8 um2) for the 64x28.
 
 Slice size
 ~~~~~~~~~~
 
-At the starting utilization of 54%, the slice needs its cells over 0.54 plus its five SRAMs:
+The slice's core holds its free area and the keep-outs of its five SRAMs where they land (3,094.5 um2 in
+closure 2), so it needs A = 8,327.9 + 3,094.5 = 11,422.4 um2. The keep-outs depend on the core's shape, so
+the size step repeats the solution below until they settle.
 
-    3,368 / 0.54 + 4 x 280.9 + 87.8 = 6,237 + 1,211 = 7,448 um2
+The shape follows from the engine's ratio. With the slice core w x h, 1.08 um core margins at both levels,
+the channel c and the band b, the engine's die is 2w + c + 6.48 um wide and 2h + b + 6.48 um tall.
+Setting the die's height to 1.4 times its width, with h = A / w, gives
 
-The slice's width w and height h then follow from the die. Two slices and the 8 um channel make the die
-width, two slices and the 35 um band its height, and the outline is 1.4:1, so
+    2.8 w^2 + (1.4 c + 2.4 x 1.08 - b) w - 2A = 0
 
-    2h + 35 = 1.4 (2w + 8), or h = 1.4 w - 11.9
-
-With w h = 7,448 um2 this gives 1.4 w^2 - 11.9 w - 7,448 = 0, so w = 77.3 um and h = 96.3 um. We round up
-to 77.5 x 96.5 um (7,479 um2), where the slice starts at 3,368 / (7,479 - 1,211) = 53.7%.
+The slice's settings hold c = 7 um and b = 58.05 um, the band that the top's size step gave in closure 1.
+Then 2.8 w^2 - 45.66 w - 22,844.8 = 0, so w = 98.85 um and h = 115.56 um. The size step takes the nearest
+whole row for the height (428 rows, 115.560 um) and the smallest width in whole sites that then holds A
+(1,831 sites, 98.874 um). In closure 2 this gave a core of 98.874 x 115.560 um (11,425.9 um2) and a die of
+101.034 x 117.720 um, and the slice started at 53.977% by the utilization script. In closure 1 the height
+was instead the nearest row to a fixed aspect of 1.173. The slice came out one row taller than the
+equation gives (115.83 um), the band took a row more as well, and the die read 1.406:1.
 
 Inside a slice in R0 the four queue SRAMs stand upright along the north edge, in two mirrored pairs whose
 pins face a shared channel that leads south to the window logic. The rule table sits by the enqueue logic near
@@ -529,23 +519,39 @@ Three details of the queue SRAMs came from the first routes (``slice route 1`` a
   stopped the detailed router (DRT-0255). A queue SRAM at the north edge can only move inward, which
   widens its keep-out inside the core, so ``flow/toe_slice/size.tcl`` counts each keep-out where the macro
   lands after this move. Slice r8 was sized on the unmoved plan and started at 54.058%, 9 um2 of free area
-  short. Sized the new way, a trial floorplan of the same netlist started at 53.997%.
+  short. Sized the new way, the slice of ``slice route 5`` started at 53.997%.
 
 Band and die
 ~~~~~~~~~~~~
 
-The die comes to 2 x 77.5 + 8 = 163 um wide and 2 x 96.5 + 35 = 228 um tall (228 / 163 = 1.40).
+The die is two slices and the channel wide, inside the top's core margins, so in closure 2 it is
+2 x 101.034 + 7 + 2 x 1.08 = 211.228 um.
 
-At 55% the top would need a band of
-
-    (2,347 / 0.55 + 4 x 280.9) / 163 = (4,268 + 1,124) / 163 = 33.1 um
+The channel is 7 um, narrower than the two 4 um keep-outs of the slices on either side, so it holds no
+rows. At 8 um it would hold none either, but the same slice area and band would then give a 1.4:1 die of about
+62,640 um2, over the engine's limit.
 
 ASAP7, like any FinFET process, allows no SRAM turned by 90 degrees, so the band must hold an upright
-33.6 um SRAM with a keep-out of 0.7 um above and below, and it is set at 35 um. The two context SRAMs stand
-side by side at the west end and the two egress SRAMs at the east end. Because the SRAM height, not the cell
-area, sets the band, the top starts below its 55% target (est.):
+33.6 um SRAM with a row above and below, at least 34.29 um. The two context SRAMs stand side by side at the
+west end and the two egress SRAMs at the east end. The top's size step grows the band a row at a time until
+its free area holds the top's cells at 55% (8,754.2 um2). In closure 2 that took 214 rows, a band of
+57.78 um with 8,783.1 um2 free, so the top's cell area, not the SRAM height, sets the band. The die is then
+2 x 117.720 + 57.78 + 2 x 1.08 = 295.380 um tall, 62,393 um2 at 1.398:1, and the top started at 54.908% by
+the utilization script.
 
-    2,347 / (163 x 35 - 1,124) = 2,347 / 4,581 = 51%
+The band is one row shorter than the 58.05 um that the slice's shape assumed. We put this down to the
+slices of closure 2, which are wider than those of closure 1 and so lengthen the band's rows, though no run
+has checked it. The ratio moves from 1.400 to 1.398.
+
+Snapping sets how close the die and the utilization land. The slice height is a whole row (0.27 um) and its
+width a whole site (0.054 um) that holds the area, and the band grows a row at a time. The die height can
+then move by up to 3 x 0.27 = 0.81 um and its width by 2 x 0.054 um, which moves the ratio by at most
+(0.81 + 1.4 x 0.108) / 211 = 0.0046. The floorplan check holds the ratio to 1.400 within 0.005. The free
+area overshoots its target by at most a site of width times the core height plus a row of height times its
+width in the slice (33 um2, 0.21 points at 54%), and by one row of the band at the top (57 um2, 0.36 points
+at 55%). The utilization script therefore holds each level between its target less that step and the
+target, counting the synthesized cells that sized the core, since the floorplan's own timing repair changes
+the area by a few tenths of a percent afterwards.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -553,7 +559,7 @@ Pins and layers
 Slices route on M1 to M5, supply included. Their pins are on M5 on the north and south edges and on M4 on
 the east and west edges, and the clock pin is on M5, 22 um from the slice centre toward the band. The top routes signals on M1 to M7,
 its H-tree trunks run on M6 and M7 over the slices, and M8 and M9 carry power. The ingress pins (132) sit on
-M4 on the west edge within the band's 35 um, the egress pins (138) on the east edge. At four M4 tracks
+M4 on the west edge within the band's 57.78 um, the egress pins (138) on the east edge. At four M4 tracks
 (0.192 um) per pin they take about 26 um each. ``core_clk``, ``core_rst_n`` and the scan ports sit at the
 south end of the channel.
 
@@ -561,7 +567,8 @@ Port budgets
 ------------
 
 Sign-off counts every port budget from the mean clock arrival at the registers behind the port
-(``at_mean_arrival`` in the SDCs), so the insertion delay of about 455 ps is not part of any port budget.
+(``at_mean_arrival`` in the SDCs), so the insertion delay (see Clock budgets) is not part of any port
+budget.
 Only the spread of the port registers about that mean, and OCV, fall on the port paths.
 
 Top ports
@@ -608,10 +615,16 @@ total, against 700                                       330
 =======================================================  ===========
 
 The longest route is about 100 um, for example from the east end of the band to the inner-corner pins of a
-west slice. Inside the slice a port needs an input buffer, a short wire and setup, about 70 ps, or clock to
-Q and an output buffer, about 115 ps, against 441 ps. We give the outside the larger share because the long
+west slice. The table and that length were the plan's estimates for its 163 um wide die. On the die of
+closure 2 the same route spans 210.148 - 102.114 = 108.03 um in x, from the band's east core edge to the
+inner edge of a west slice, and flat timing leaves the worst top-to-slice crossing 380.9 ps of setup slack
+at SS (Timing across the taps).
+
+Inside the slice a port needs an input buffer, a short wire and setup, about 70 ps, or clock to Q and an
+output buffer, about 115 ps, against 441 ps. We give the outside the larger share because the long
 routes, the tap spread and the OCV all fall there. An epoch link, slice to slice, uses both slice shares,
-about 115 + 70 ps, plus the link wire across the 8 um channel or the 35 um band, well within the period.
+about 115 + 70 ps, plus the link wire across the 7 um channel or the 57.78 um band of closure 2, well
+within the period.
 
 A few port inputs end on a clock gate's enable rather than on a register: ``st_valid``, ``st_mark``,
 ``cfg_valid``, ``eph_in`` and ``epv_in[7:0]`` in the slice, ``ig*_valid`` at the top, and the 64 bits of
