@@ -44,7 +44,7 @@ ci-grade:
 ci-lock:
 	@failed=0; \
 	for level in $(LEVELS); do \
-	    signoff run $(call config,$$level) --only lock --out build/signoff/ci_lock_$$level$(GRADE_SUFFIX) || failed=1; \
+	    signoff run $(call config,$${level}) --only lock --out build/signoff/ci_lock_$${level}$(GRADE_SUFFIX) || failed=1; \
 	done; \
 	test $$failed -eq 0
 
@@ -242,6 +242,25 @@ flat-timing:
 	done; done; \
 	test $$failed -eq 0
 
+# IR maps of both levels from the sign-off's voltage files, each on the scale
+# of its level's share of the limit (0.7 V supply)
+ifeq ($(GRADE),950)
+IR_SCALE_MV := 4.9 16.1
+else
+IR_SCALE_MV := 7.0 14.0
+endif
+.PHONY: ir-maps
+ir-maps:
+	@failed=0; \
+	set -- $(IR_SCALE_MV); \
+	for out in $(SLICE_OUT) $(TOP_OUT); do \
+	    die=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$3 / unit, $$4 / unit, $$7 / unit, $$8 / unit; exit}' $$out/layout/final.def); \
+	    scripts/ir_map.py --out $(METRICS)/ir/$$(basename $$out) --die "$$die" --scale-mv $$1 \
+	        $$out/ir/VDD.voltage.csv $$out/ir/VSS.voltage.csv || failed=1; \
+	    shift; \
+	done; \
+	test $$failed -eq 0
+
 metrics:
 	mkdir -p $(METRICS)
 	@failed=0; \
@@ -259,5 +278,6 @@ metrics:
 	scripts/four_state.sh || failed=1; \
 	scripts/idle_power.sh $(TOP_OUT)/layout/final.v $(SLICE_OUT)/layout/final.v \
 	    $(TOP_OUT)/parasitics/TT.spef $(SLICE_OUT)/parasitics/TT.spef || failed=1; \
+	$(MAKE) ir-maps || failed=1; \
 	$(MAKE) flat-timing || failed=1; \
 	test $$failed -eq 0

@@ -8,7 +8,9 @@ power plans, and the design's own hazards. Its twelve findings (R1 to R12) were 
 specification. The changes that followed had the same kind of review, a reading of the changed text with
 nothing run, which gave six more cases (S1 to S6). The closure of the routed design added findings from
 reading its runs (C1 to C8), and the clock-gate change of that closure had a review of its own, one
-reviewer working concrete cases through the RTL and simulating them (G1 to G5).
+reviewer working concrete cases through the RTL and simulating them (G1 to G5). The 950 MHz grade's plan had
+one review against its budgets and limits, given the requirements, the plan, the proposed limits and the
+records of release 1.0 (F1 to F3).
 
 Each row names the run that must show the fix. Bench runs are the testbench's ``+test=`` runs, model runs
 are the Murphi models of ``make model``, and flow runs are named by block and stage. The last column says what has
@@ -322,6 +324,36 @@ been run against each row so far.
        reason if they survive.
      - four-state script, mutant checks
      - top mutants 27/30, slice 29/30 (both sign-offs 3); four-state run passes on r9 (closure 1)
+   * - F1
+     - At the grade's power the top's drop parts (M9 from the pads, V8, M8, the stacks, the slice pins)
+       scale by 950.6 / 850 = 1.118, so VSS goes from 13.24 mV to 14.8 mV (2.11%) and VDD to 2.01%,
+       against the top's 2.0% (14.0 mV). The grid is already at the deck's width and spacing rules, and the
+       bumps are fixed.
+     - serious
+     - The grade shares the 3% as 0.7% in the slice (about 0.55% expected) and 2.3% at the top, in its
+       locked limits. The total stays 3%.
+     - IR checks of both grade sign-offs, IR map pictures
+     - open
+   * - F2
+     - The 1.0 slice SDC gives the top side an absolute 700 ps, so at 1.052 ns the slice keeps 317 ps
+       from pin to register instead of 441 ps. ``st_valid`` to ``stamp_count`` (about 380 to 413 ps at SS,
+       est.) and the epoch link's gate enable then fail by up to about 100 ps, while the real crossings
+       keep over 250 ps.
+     - serious
+     - The grade's slice inputs get 576 ps outside, the outputs keep 700 ps and the minimum delays stay at
+       -20 ps, so the slice keeps 441 ps. The top's side of an input crossing needs about 330 ps.
+     - slack and port checks of the grade's slice sign-off, tap-pair tables of flat timing
+     - open
+   * - F3
+     - At 53.977% and 8,331.5 um2 of free core the slice holds 1.9 um2 more cells before the size step
+       adds a site column (6.36 um2, a die of 11,900.1 um2 against 11,900). One more row per slice makes the
+       engine about 62,507 um2. A synthesis at the faster clock or an RTL change exceeds that.
+     - serious
+     - The grade keeps 1.0's outline to the site and starts from 1.0's synthesized netlist. Its speed comes
+       from Vt swap, sizing and placement. An RTL change that grows the area ends the drop-in, and the die
+       goal would then stand as a listed miss.
+     - floorplan check and utilization script of the grade, die goals in sign-off
+     - open
 
 The reviews also worked through these cases and found them sound: the dependency and age update when an
 older entry is refilled from an SRAM, rule changes mid-stream, the epoch link topology (all four epochs, no

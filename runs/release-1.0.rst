@@ -241,3 +241,17 @@ Nothing is open in ``signoff/pending``. What this release leaves open:
 - The DRC deck ran on a drawn share of each level's windows (above), not on the whole die.
 - The three mutant survivors (slice 5, top 17 and 106) are equivalent by the reasons in the specification
   (Verification, Mutants), which were not run through a proof tool.
+
+Changes to documents after the release
+--------------------------------------
+
+Two findings on this release changed documents that cite it. No layout or figure of the release changed.
+
+- The specification's floorplan section led with the plan's sizes (a 35 um band, a 77.5 x 96.5 um slice).
+  It now derives the sizes from the built figures of ``closure 2``, which this release rebuilt, and keeps
+  the plan's estimate in one sentence. The other sections that quoted planned sizes give the built ones.
+- The hand-off's three SPEF files of a level carry one extraction under SS, TT and FF names. The manifest
+  now says so for each file. ``make handoff FLOW_BUILD=build/rel FLOW_CORES=1
+  SIGNOFF_OUT=<release build>/signoff`` on this build, with the new ``scripts/handoff.sh``, took 1 min 35
+  s, wrote the same 22 views with six such lines in the manifest, and read PASS for both levels. Its
+  SDC copies now begin by setting the grade (850), since the constraints also serve the 950 MHz grade.

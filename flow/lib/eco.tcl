@@ -57,7 +57,10 @@ proc eco_round {round route_args} {
   global_route -start_incremental
   # Slew and load first: the router's wires are longer than the placement's estimate
   repair_design_helper
-  repair_timing_grade -setup_margin $::toe::eco_margin -hold_margin $::toe::eco_margin
+  # SLVT stays barred here. A Vt swap in this round crashed the detailed router's
+  # pin access in the grade's first two slice routes (signal 11 in FlexPA), so
+  # the grade takes its SLVT before routing, with room for the wires.
+  repair_timing_helper -setup_margin $::toe::eco_margin -hold_margin $::toe::eco_margin
   detailed_placement
   set nets [eco_moved_nets $before]
   foreach net $nets {
@@ -84,34 +87,35 @@ proc eco_rounds {route_args} {
   }
 }
 
-# Timing repair of both grades
-# The 950 MHz grade repairs setup with the SLVT twins allowed, then hold with
-# them barred again, because a faster cell only takes hold slack away. SLVT
-# cells whose paths keep the margin then go back to LVT to recover leakage.
-proc repair_timing_grade {args} {
+# Repair after the tree, both grades
+# The 950 MHz grade repairs setup with the SLVT twins allowed and with margin
+# ps of slack for the wires, then hold with SLVT barred again, because a faster
+# cell only takes hold slack away. SLVT cells whose pins keep the margin as LVT
+# then go back to LVT to recover leakage.
+proc repair_timing_grade {margin} {
   if {$::env(TOE_GRADE) ne "950"} {
-    repair_timing_helper {*}$args
+    repair_timing_helper
     return
   }
   set slvt [get_lib_cells *_ASAP7_75t_SL]
   set barred [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
   unset_dont_use $slvt
   set_dont_use $barred
-  repair_timing_helper -setup {*}$args
+  repair_timing_helper -setup -setup_margin $margin
   set_dont_use $slvt
-  repair_timing_helper -hold {*}$args
-  slvt_recover $::toe::slvt_recover_margin
+  repair_timing_helper -hold
+  slvt_recover $margin
 }
 
-# Worst setup slack at an instance's pins, ps
+# Worst setup slack at an instance's pins, in the library's unit (ps)
 proc instance_setup_slack {inst} {
   set worst 1e6
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
       set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
       set slack [get_property $pin slack_max]
-      if {$slack ne "" && $slack * 1e12 < $worst} {
-        set worst [expr {$slack * 1e12}]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
       }
     }
   }
@@ -121,6 +125,7 @@ proc instance_setup_slack {inst} {
 # Each SLVT cell with more than margin_ps of setup slack is tried as its LVT
 # twin, most slack first, and kept as LVT while its pins keep the margin.
 proc slvt_recover {margin_ps} {
+  puts [format "SLVT recovery from setup %.2f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
   set candidates {}
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -144,5 +149,6 @@ proc slvt_recover {margin_ps} {
       incr restored
     }
   }
-  puts [format "SLVT recovery: %d of %d SLVT cells back to LVT, %d left" $restored $total [expr {$total - $restored}]]
+  puts [format "SLVT recovery: %d of %d SLVT cells back to LVT, %d left, setup %.2f ps" $restored $total \
+    [expr {$total - $restored}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
 }

@@ -7,5 +7,5 @@ estimate_parasitics -placement
 
 set ::clock_tree_built 1
 read_sdc $::env(TOE_FLOW_SDC)
-repair_timing_grade
+repair_timing_grade $::toe::slvt_setup_margin
 detailed_placement

@@ -201,5 +201,5 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(TOE_FLOW_SDC)
 source $::env(TOE_ROOT)/flow/toe_top/edits.tcl
-repair_timing_grade
+repair_timing_grade $::toe::slvt_setup_margin
 detailed_placement

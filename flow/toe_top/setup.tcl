@@ -18,9 +18,11 @@ namespace eval toe {
   variable lockup_cell DLLx1_ASAP7_75t_L
   # Setup and hold margin of the timing round on the routed database, ps
   variable eco_margin 10.0
-  # At the 950 MHz grade an SLVT cell goes back to LVT where its pins keep
-  # this much setup slack, ps
-  variable slvt_recover_margin 15.0
+  # Setup margin of the repair after the tree at the 950 MHz grade, ps, which
+  # is the only repair that may swap to SLVT. It holds what the wires take: the
+  # grade's first slice route lost 31.7 ps from the tree's estimate to the
+  # extracted wires. An SLVT cell that keeps this margin as LVT goes back.
+  variable slvt_setup_margin 40.0
   variable pin_layer M5
   # Region gates, sized up from the wrapper's ICGx1 by the H-tree script
   variable region_gate_cell ICGx4_ASAP7_75t_R
