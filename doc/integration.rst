@@ -6,6 +6,35 @@ with its four ``toe_slice`` partitions already merged into its layout, so the ch
 port with one clock, one reset and its own scan chains. The figures below come from the runs named beside
 them in ``runs/``, those of the closure layouts in build/r10 (``closure 2``) unless another run is named. Every timing figure rests on the SRAMs' typical-only views and is an estimate.
 
+Grades
+------
+
+The engine comes in two grades built from the same RTL, netlists and scripts: release 1.0 at 850 MHz
+(``core_clk`` 1.176 ns) and the 950 MHz grade (1.052 ns), which ``make GRADE=950`` builds. The grade keeps
+1.0's outline to the site, its pins, layers and bump array, so either can take the same place in the
+controller's floorplan. The figures in the rest of these notes are those of 1.0 unless a line names the
+grade. What differs between the grades' views:
+
+==========================  =====================================  =====================================
+view or figure              850 MHz (release 1.0)                  950 MHz grade
+==========================  =====================================  =====================================
+functional period           1.176 ns                               1.052 ns
+ingress and egress budgets  529 ps in, 588 ps out                  473 ps in, 526 ps out (45% and 50%)
+slice input budget          700 ps outside, 441 ps inside          576 ps outside, 441 ps inside
+SDC                         ``TOE_GRADE`` 850                      ``TOE_GRADE`` 950 (set at the top of
+                                                                   each hand-off copy)
+Liberty                     1.0's timing                           the grade's own timing
+threshold voltages          LVT (RVT clock gates)                  LVT with SLVT on failing paths
+static IR share             1.0% slice, 2.0% top                   0.7% slice, 2.3% top
+SRAM power for IR (est.)    1.4 and 0.5 mW                         1.57 and 0.56 mW
+supply current              272 mA at TT (est.)                    about 1.118 times 1.0's (est., not
+                                                                   yet measured)
+hand-off folder             ``build/handoff``                      ``build/handoff950``
+==========================  =====================================  =====================================
+
+The grade's slice views, LEF comparison and sign-off figures are added here as its runs finish
+(``runs/``). Until then the grade is not signed off.
+
 Outline and placement
 ---------------------
 

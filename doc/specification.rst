@@ -812,7 +812,7 @@ SRAM power for IR is 1.4 mW for a 128x64 and 0.5 mW for the 64x28 at 850 MHz (es
 4 x 1.4 + 0.5 = 6.1 mW and the top's 5.6 mW, about 30 mW for the engine. Standard-cell power comes from the
 workload run.
 
-LVT is the default threshold. SLVT is used only where the select loop needs it.
+LVT is the default threshold. Release 1.0 uses no SLVT cell, and the 950 MHz grade uses SLVT only on paths that fail (The 950 MHz grade).
 
 Verification
 ------------
@@ -917,6 +917,77 @@ Figures are in ps. Paths inside one slice or one top tap are listed by flat timi
 SS and 8.2 ps hold at FF at worst) but share their whole tree below the tap. The hold buffers of the
 cross-tap paths sit on the capture side in every class: the slices' flows fix the top-to-slice and epoch
 paths at their input registers, and the top fixes the slice-to-top and top-to-top paths.
+
+The 950 MHz grade
+-----------------
+
+The 950 MHz grade runs ``core_clk`` at 1.052 ns (950.6 MHz) at SS and keeps every other target, the RTL,
+the netlists and the testbench of release 1.0. It is a drop-in for 1.0: the outline to the site (slice
+101.034 x 117.720 um, engine 211.228 x 295.380 um), the pin sides and layers and the bump array are the
+same, so the controller can place either grade in the same floorplan. ``make GRADE=950`` builds it from the
+same scripts into ``build/flow950``, with the sign-off configurations ``toe_slice_950`` and
+``toe_top_950``. The constraints take the grade from ``TOE_GRADE``.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+The grade starts from the synthesized netlists of 1.0, because the die goals leave about 2 um2 of cell
+growth in a slice before its size step adds a site column. Synthesis therefore runs at 1,176 ps as for 1.0,
+and without the SLVT libraries, which changed ABC's mapping of the top even with every SLVT cell barred.
+The speed comes after the floorplan, from Vt swap, sizing and placement.
+
+Placed at 1.052 ns on LVT alone (``grade place 1``), the slice missed by 4.5 ps on two endpoints and the top
+by 76.7 ps on 1,249, every one of them behind a context table read. That path reads the table (240 ps,
+which no Vt swap changes), passes three levels in the ingress unit and 18 in the steering unit, seven of
+them buffers that carry the steering decision to the four steering FIFOs. SLVT on its logic cells gives
+about 15% of their 785 ps, which leaves about +41 ps at placement (est.), so both levels are closed by
+implementation and the RTL is unchanged.
+
+SLVT
+~~~~
+
+The grade loads the SLVT libraries beside LVT, and the flow bars every SLVT cell as it bars RVT. Two setup
+repairs lift the bar: the one after the tree, with 40 ps of margin, and one more on the global route's
+wires, with 30 ps, by a hook that does nothing at 850 MHz (``flow/hooks/grade_route_repair.tcl``). A cell
+therefore becomes SLVT only on a path that fails, and only as the twin of the LVT cell it replaces, with the
+same footprint. Hold repair follows each time with SLVT barred again, because a faster cell only takes hold
+slack away. After the tree, an SLVT cell whose pins keep the 40 ps margin as LVT goes back to LVT to recover
+its leakage.
+
+The timing rounds after detailed routing keep SLVT barred, as at 850 MHz. At the grade they crashed the
+router's pin access whenever they changed cells, with or without Vt swaps (``grade slice route 1``), so the
+grade's setup has to close before detailed routing, with room for the wires. The cap of 25% of cells is far
+away: the slice's repair after the tree left 47 SLVT cells.
+
+Port budgets
+~~~~~~~~~~~~
+
+At 850 MHz the slice's inputs give the top side 700 ps, so the slice keeps 1,176 - 700 - 35 = 441 ps from
+pin to register. The maximum delay is absolute, so at 1.052 ns the same 700 ps would leave the slice
+1,052 - 700 - 35 = 317 ps, less than ``st_valid`` to ``stamp_count`` and the epoch link's gate enable
+take at SS. The grade's inputs therefore give the whole cut of 124 ps to the top side, 576 ps, and the slice
+keeps its 441 ps. The top's side of an input crossing needs about 330 ps (Slice ports), which leaves about
+246 ps. Outputs leave registers in the slice, which needs about 115 ps of the 1,052 - 700 - 35 = 317 ps, so
+they keep 700 ps outside. The minimum delays stay at -20 ps.
+
+=========  ==========  ===========  =================================
+delay      inputs      outputs      slice keeps, inputs / outputs
+=========  ==========  ===========  =================================
+850 MHz    700 ps      700 ps       441 / 441 ps
+950 MHz    576 ps      700 ps       441 / 317 ps
+minimum    -20 ps      -20 ps
+=========  ==========  ===========  =================================
+
+IR drop
+~~~~~~~
+
+SRAM and cell power scale with the clock, by 950.6 / 850 = 1.118, so every part of a level's static drop
+grows by that factor. The top's drop at 850 MHz was 13.24 mV on VSS (1.89%) and 12.41 mV on VDD (1.77%)
+with the slices loaded (``release 1.0``). At the grade that becomes about 14.8 mV (2.11%) and 13.9 mV
+(1.98%), over the top's 2.0% share. The top's mesh is already at the deck's widest M9 and closest spacing,
+and the bumps are a package assumption, so the grade shares the 3% out again from the measured parts. The
+slice's 0.49% becomes about 0.55%, so it gets 0.7% (4.9 mV) and the top 2.3% (16.1 mV). That leaves each
+level about 0.15 and 0.19 points of margin, and the total stays at 3%.
 
 Known risks
 -----------

@@ -79,6 +79,8 @@ export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 15
 
 # Routing
+# The 950 MHz grade's last setup repair with SLVT, on the global route (the hook does nothing at 850 MHz)
+export POST_GLOBAL_ROUTE_TCL = $(TOE_ROOT)/flow/hooks/grade_route_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
 export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/eco.tcl
 

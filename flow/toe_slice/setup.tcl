@@ -27,6 +27,9 @@ namespace eval toe {
   # grade's first slice route lost 31.7 ps from the tree's estimate to the
   # extracted wires. An SLVT cell that keeps this margin as LVT goes back.
   variable slvt_setup_margin 40.0
+  # Setup margin of the grade's repair on the global route, ps: detailed
+  # routing took 18.4 ps from that estimate in the grade's fourth slice route
+  variable slvt_route_margin 30.0
   variable pin_layer M5
   # The clock pin sits this far from the core's centre toward the band. The
   # H-tree's leaves to the slices then come out as long as those to the top's

@@ -86,6 +86,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 
 # Routing
+# The 950 MHz grade's last setup repair with SLVT, on the global route (the hook does nothing at 850 MHz)
+export POST_GLOBAL_ROUTE_TCL = $(TOE_ROOT)/flow/hooks/grade_route_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/eco.tcl
 
 # Final report
