@@ -32,8 +32,11 @@ supply current              272 mA at TT (est.)                    about 1.118 t
 hand-off folder             ``build/handoff``                      ``build/handoff950``
 ==========================  =====================================  =====================================
 
-The grade's slice views, LEF comparison and sign-off figures are added here as its runs finish
-(``runs/``). Until then the grade is not signed off.
+The grade's slice gives SIGNOFF PASS (``grade slice sign-off 1``). Its LEF has 1.0's outline and its pins
+on the same sides and layers, but 216 of its 283 pins sit elsewhere along their edge (0.1 to 25.7 um),
+because pin placement follows the timing-driven placement, and its obstructions add the SLVT implant layers
+(``grade slice route 1``). The slice is inside the engine, so only the engine's own pins matter to the
+controller, and they are checked once the grade's top is built. Until then the grade is not signed off.
 
 Outline and placement
 ---------------------

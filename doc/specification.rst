@@ -957,7 +957,7 @@ its leakage.
 The timing rounds after detailed routing keep SLVT barred, as at 850 MHz. At the grade they crashed the
 router's pin access whenever they changed cells, with or without Vt swaps (``grade slice route 1``), so the
 grade's setup has to close before detailed routing, with room for the wires. The cap of 25% of cells is far
-away: the slice's repair after the tree left 47 SLVT cells.
+away: the signed-off slice has 342 SLVT cells of 33,880 (1.0%, ``grade slice route 1``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -987,7 +987,8 @@ with the slices loaded (``release 1.0``). At the grade that becomes about 14.8 m
 (1.98%), over the top's 2.0% share. The top's mesh is already at the deck's widest M9 and closest spacing,
 and the bumps are a package assumption, so the grade shares the 3% out again from the measured parts. The
 slice's 0.49% becomes about 0.55%, so it gets 0.7% (4.9 mV) and the top 2.3% (16.1 mV). That leaves each
-level about 0.15 and 0.19 points of margin, and the total stays at 3%.
+level about 0.15 and 0.19 points of margin, and the total stays at 3%. The grade's slice measured 0.54% on VSS and 0.49%
+on VDD at 41.95 mW (``grade slice sign-off 1``, est.).
 
 Known risks
 -----------

@@ -37,4 +37,7 @@ project scripts 5       flat timing  +13.5  --       +7.6   --        --      --
 release 1.0, slice      sign-off     +13.5  0        +7.0   0         0       4,744     `release 1.0 <release-1.0.rst>`_
 release 1.0, top        sign-off     +39.1  0        +7.6   0         0       4,997     `release 1.0 <release-1.0.rst>`__
 release 1.0, scripts    flat timing  +13.5  --       +7.6   --        --      --        `release 1.0 <release-1.0.rst>`__
+950: slice place 1      placement    -4.5   -5.2     -20.2  --        --      4,520     `grade place 1 <grade-place-1.rst>`_
+950: top place 1        placement    -76.7  -36,993  +1.6   --        --      4,799     `grade place 1 <grade-place-1.rst>`__
+950: slice route 1      sign-off     +1.6   0        +2.0   0         0       4,794     `grade slice route 1 <grade-slice-route-1.rst>`_, `sign-off <grade-slice-signoff-1.rst>`__
 ======================  ===========  =====  =======  =====  ========  ======  ========  =======================================================================

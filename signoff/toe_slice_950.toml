@@ -29,3 +29,7 @@ input_ns = [-0.02, 0.576]
 output_ns = [-0.02, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
+
+# The bench's clock runs at 1.176 ns unless told otherwise, and power is taken at the grade's period
+[power]
+workload = "test=workload +period_ns=1.052"

@@ -21,3 +21,7 @@ vars = { TOE_GRADE = "950" }
 name = "shift"
 sdc = ["constraints/toe_top_shift.sdc"]
 vars = { TOE_GRADE = "950" }
+
+# The bench's clock runs at 1.176 ns unless told otherwise, and power is taken at the grade's period
+[power]
+workload = "test=workload +period_ns=1.052"
