@@ -57,9 +57,9 @@ proc eco_round {round route_args} {
   global_route -start_incremental
   # Slew and load first: the router's wires are longer than the placement's estimate
   repair_design_helper
-  # SLVT stays barred here. A Vt swap in this round crashed the detailed router's
-  # pin access in the grade's first two slice routes (signal 11 in FlexPA), so
-  # the grade takes its SLVT before routing, with room for the wires.
+  # SLVT stays barred here. At the 950 MHz grade every repair in this round
+  # crashed the detailed router's pin access (signal 11 in FlexPA), with or
+  # without Vt swaps, so the grade closes setup on the global route instead.
   repair_timing_helper -setup_margin $::toe::eco_margin -hold_margin $::toe::eco_margin
   detailed_placement
   set nets [eco_moved_nets $before]
