@@ -249,6 +249,10 @@ IR_SCALE_MV := 4.9 16.1
 else
 IR_SCALE_MV := 7.0 14.0
 endif
+# The idle ratio's two simulations run at the grade's core_clk period
+PERIOD_NS_850 := 1.176
+PERIOD_NS_950 := 1.052
+PERIOD_NS := $(PERIOD_NS_$(GRADE))
 .PHONY: ir-maps
 ir-maps:
 	@failed=0; \
@@ -276,7 +280,8 @@ metrics:
 	scripts/scan_shift.sh toe_slice $(SLICE_OUT)/layout/final.v || failed=1; \
 	scripts/scan_shift.sh toe_top $(TOP_OUT)/layout/final.v $(SLICE_OUT)/layout/final.v || failed=1; \
 	scripts/four_state.sh || failed=1; \
-	scripts/idle_power.sh $(TOP_OUT)/layout/final.v $(SLICE_OUT)/layout/final.v \
+	IDLE_POWER_OUT=$(METRICS)/idle_power IDLE_POWER_PERIOD_NS=$(PERIOD_NS) \
+	    scripts/idle_power.sh $(TOP_OUT)/layout/final.v $(SLICE_OUT)/layout/final.v \
 	    $(TOP_OUT)/parasitics/TT.spef $(SLICE_OUT)/parasitics/TT.spef || failed=1; \
 	$(MAKE) ir-maps || failed=1; \
 	$(MAKE) flat-timing || failed=1; \

@@ -3,8 +3,9 @@
 # Usage, from the project root:
 #   scripts/idle_power.sh TOP_NETLIST SLICE_NETLIST [TOP_SPEF [SLICE_SPEF]]
 # An empty TOP_SPEF ("") gives the slice parasitics alone. Output goes to $IDLE_POWER_OUT (default
-# build/sims/idle_power), and $SIM_JOBS (default 4) sets the build threads. Exit status 1 is a miss of the
-# target, 2 a run that could not measure.
+# build/sims/idle_power), and $SIM_JOBS (default 4) sets the build threads. $IDLE_POWER_PERIOD_NS (default
+# the bench's own 1.176) sets the clock period of both simulations, through the bench's period_ns plusarg.
+# Exit status 1 is a miss of the target, 2 a run that could not measure.
 set -eEuo pipefail
 trap 'echo "idle_power: cannot measure, line $LINENO failed" >&2; exit 2' ERR
 
@@ -19,6 +20,10 @@ slice_spef=${4:-}
 out=${IDLE_POWER_OUT:-build/sims/idle_power}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 jobs=${SIM_JOBS:-4}
+period_args=()
+if [ -n "${IDLE_POWER_PERIOD_NS:-}" ]; then
+    period_args=("+period_ns=$IDLE_POWER_PERIOD_NS")
+fi
 mkdir -p "$out"
 for input in "$top_netlist" "$slice_netlist" $top_spef $slice_spef; do
     if [ ! -r "$input" ]; then
@@ -142,9 +147,9 @@ if [ ! -x "$out/obj/power_sim" ] || [ -n "$(find "${sources[@]}" -newer "$out/ob
 fi
 
 # Idle run and the workload's measurement window
-"$out/obj/power_sim" +test=idle +window=idle +saif="$out/idle.saif" > "$out/idle_sim.log" 2>&1 &
+"$out/obj/power_sim" "${period_args[@]}" +test=idle +window=idle +saif="$out/idle.saif" > "$out/idle_sim.log" 2>&1 &
 idle_job=$!
-"$out/obj/power_sim" +test=workload +window=bench +saif="$out/workload.saif" > "$out/workload_sim.log" 2>&1
+"$out/obj/power_sim" "${period_args[@]}" +test=workload +window=bench +saif="$out/workload.saif" > "$out/workload_sim.log" 2>&1
 wait $idle_job
 for run in idle workload; do
     if grep -q 'BENCH FAIL' "$out/${run}_sim.log" || ! grep -q '^POWER WINDOW' "$out/${run}_sim.log"; then

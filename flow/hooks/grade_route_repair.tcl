@@ -2,8 +2,8 @@
 #
 # The timing rounds after detailed routing crashed the router's pin access
 # whenever they changed cells at the grade (grade slice route 1, tries 2 to 4),
-# so the grade closes setup here instead, with room for what detailed routing
-# takes from the global route's estimate (18.4 ps in try 4).
+# so the grade closes setup and hold here instead, with room for what detailed
+# routing takes from the global route's estimate (the margins in setup.tcl).
 if {$::env(TOE_GRADE) eq "950"} {
   source $::env(TOE_ROOT)/flow/$::env(TOE_LEVEL)/setup.tcl
   estimate_parasitics -global_routing
@@ -15,7 +15,7 @@ if {$::env(TOE_GRADE) eq "950"} {
   set_dont_use $barred
   repair_timing_helper -setup -setup_margin $::toe::slvt_route_margin
   set_dont_use $slvt
-  repair_timing_helper -hold
+  repair_timing_helper -hold -hold_margin $::toe::grade_hold_margin
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

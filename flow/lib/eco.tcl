@@ -53,13 +53,21 @@ proc eco_round {round route_args} {
     detailed_route {*}$route_args
     return 0
   }
+  # At the 950 MHz grade every repair in this round crashed the detailed
+  # router's pin access (signal 11 in FlexPA), with or without Vt swaps (grade
+  # slice route 1, tries 2 to 4). The grade closes on the global route instead,
+  # and a shortfall here goes unrepaired to sign-off, which judges it, rather
+  # than into a repair that ends the flow.
+  if {$::env(TOE_GRADE) eq "950"} {
+    puts "ECO round $round: no repair at the 950 MHz grade, the shortfall goes to sign-off"
+    detailed_route {*}$route_args
+    return 0
+  }
 
   global_route -start_incremental
   # Slew and load first: the router's wires are longer than the placement's estimate
   repair_design_helper
-  # SLVT stays barred here. At the 950 MHz grade every repair in this round
-  # crashed the detailed router's pin access (signal 11 in FlexPA), with or
-  # without Vt swaps, so the grade closes setup on the global route instead.
+  # SLVT stays barred here (the grade does not reach this point, see above).
   repair_timing_helper -setup_margin $::toe::eco_margin -hold_margin $::toe::eco_margin
   detailed_placement
   set nets [eco_moved_nets $before]

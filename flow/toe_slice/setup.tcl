@@ -29,7 +29,13 @@ namespace eval toe {
   variable slvt_setup_margin 40.0
   # Setup margin of the grade's repair on the global route, ps: detailed
   # routing took 18.4 ps from that estimate in the grade's fourth slice route
-  variable slvt_route_margin 30.0
+  # and 20.3 ps in the fifth, which kept only 1.6 ps. The margin leaves room
+  # for a route at another thread count.
+  variable slvt_route_margin 45.0
+  # Hold margin of the same repair, ps: detailed routing took 8.4 ps of hold
+  # from the global route's estimate in the fifth slice route and 8.5 ps in
+  # the grade's first top route, which left 1.6 and 1.5 ps.
+  variable grade_hold_margin 20.0
   variable pin_layer M5
   # The clock pin sits this far from the core's centre toward the band. The
   # H-tree's leaves to the slices then come out as long as those to the top's

@@ -24,8 +24,13 @@ namespace eval toe {
   # extracted wires. An SLVT cell that keeps this margin as LVT goes back.
   variable slvt_setup_margin 40.0
   # Setup margin of the grade's repair on the global route, ps: detailed
-  # routing took 18.4 ps from that estimate in the grade's fourth slice route
+  # routing took 18.4 ps from that estimate in the grade's fourth slice route.
+  # The grade's first top route gained 12.2 ps there (+28.7 to +40.9 ps).
   variable slvt_route_margin 30.0
+  # Hold margin of the same repair, ps: detailed routing took 8.5 ps of hold
+  # from the global route's estimate in the grade's first top route and 8.4 ps
+  # in the fifth slice route, which left 1.5 and 1.6 ps.
+  variable grade_hold_margin 20.0
   variable pin_layer M5
   # Region gates, sized up from the wrapper's ICGx1 by the H-tree script
   variable region_gate_cell ICGx4_ASAP7_75t_R
