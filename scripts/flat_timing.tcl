@@ -483,22 +483,27 @@ foreach launch_tap [lsort -unique [dict values $sink_tap]] {
       }
       set launch_cell [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]
       set buffers {}
+      set slvt {}
       if {$check eq "hold"} {
         foreach point [get_property $path_end points] {
           set cell [get_cells -quiet -of_objects [get_property $point pin]]
           if {[llength $cell] && [regexp $hold_pattern [lindex [split [get_full_name $cell] /] end]]} {
             lappend buffers [get_full_name $cell]
           }
+          # SLVT cells, which the 950 MHz grade takes for setup, speed up the hold path too
+          if {[llength $cell] && [string match *_ASAP7_75t_SL [get_property $cell ref_name]]} {
+            lappend slvt [get_full_name $cell]
+          }
         }
       }
-      lappend records [list $check $launch_tap $launch_cell $capture_cell [get_property $path_end slack] $buffers]
+      lappend records [list $check $launch_tap $launch_cell $capture_cell [get_property $path_end slack] $buffers $slvt]
     }
   }
 }
 
 set pairs [dict create]
 foreach record $records {
-  lassign $record check launch_tap launch_cell capture_cell slack buffers
+  lassign $record check launch_tap launch_cell capture_cell slack buffers slvt
   if {![dict exists $sink_pin $launch_cell]} {
     metric_error "$launch_cell starts a path from $launch_tap but is on no tap"
   }
@@ -522,7 +527,7 @@ foreach record $records {
   set ocv [expr {$launch_late - $launch_early + $capture_late - $capture_early - 2 * ($common_late - $common_early)}]
 
   if {![dict exists $pairs $key]} {
-    dict set pairs $key [dict create endpoints {} setup {} hold {} worst_ocv 0.0 hold_path {} buffers {}]
+    dict set pairs $key [dict create endpoints {} setup {} hold {} worst_ocv 0.0 hold_path {} buffers {} slvt {}]
   }
   set pair [dict get $pairs $key]
   dict set pair endpoints $capture_cell 1
@@ -537,6 +542,9 @@ foreach record $records {
   }
   foreach buffer $buffers {
     dict set pair buffers $buffer 1
+  }
+  foreach cell $slvt {
+    dict set pair slvt $cell 1
   }
   dict set pairs $key $pair
 }
@@ -581,9 +589,10 @@ set table $reports/${mode}_${corner}_taps.rpt
 set file [open $table w]
 puts $file "Tap pairs at $mode $corner, slack and delays in ps. Unshared: late clock delay below the common point,"
 puts $file "launch and capture side, on the worst hold path. OCV: late minus early arrival on both unshared parts,"
-puts $file "on the worst hold path and the worst of the pair. Hold buffers: on the pair's worst hold paths.\n"
-set format "%-18s %-18s %-28s %6s %8s %8s  %-22s %7s %7s %6s %6s  %5s %5s"
-puts $file [format $format launch capture class paths setup hold "common point" launch capture OCV "worst" top slice]
+puts $file "on the worst hold path and the worst of the pair. Hold buffers (top, slice) and SLVT cells: on the pair's"
+puts $file "worst hold paths.\n"
+set format "%-18s %-18s %-28s %6s %8s %8s  %-22s %7s %7s %6s %6s  %5s %5s %5s"
+puts $file [format $format launch capture class paths setup hold "common point" launch capture OCV "worst" top slice SLVT]
 set summary [dict create]
 foreach row [lsort -index 0 [lsort -index 2 [lsort -index 1 $rows]]] {
   lassign $row class launch_tap capture_tap kind
@@ -607,23 +616,23 @@ foreach row [lsort -index 0 [lsort -index 2 [lsort -index 1 $rows]]] {
   puts $file [format $format [regsub {/core_clk$|_buf/A$} $launch_tap {}] [regsub {/core_clk$|_buf/A$} $capture_tap {}] \
     $class $paths [format %.1f [dict get $pair setup]] [format %.1f [dict get $pair hold]] $common \
     [format %.1f $launch_delay] [format %.1f $capture_delay] [format %.1f $ocv] [format %.1f [dict get $pair worst_ocv]] \
-    $top_buffers $slice_buffers]
+    $top_buffers $slice_buffers [dict size [dict get $pair slvt]]]
 
   if {![dict exists $summary $class]} {
-    dict set summary $class [list 0 0 1e9 1e9 0.0 0 0]
+    dict set summary $class [list 0 0 1e9 1e9 0.0 0 0 0]
   }
-  lassign [dict get $summary $class] count total setup hold worst top slice
+  lassign [dict get $summary $class] count total setup hold worst top slice slvt
   dict set summary $class [list [incr count] [expr {$total + $paths}] [expr {min($setup, [dict get $pair setup])}] \
     [expr {min($hold, [dict get $pair hold])}] [expr {max($worst, [dict get $pair worst_ocv])}] \
-    [expr {$top + $top_buffers}] [expr {$slice + $slice_buffers}]]
+    [expr {$top + $top_buffers}] [expr {$slice + $slice_buffers}] [expr {$slvt + [dict size [dict get $pair slvt]]}]]
 }
 close $file
 
 puts "tap pairs ($table), $port_paths paths to engine outputs left to the port budgets:"
-puts [format "  %-30s %5s %6s %8s %8s %7s %11s" class pairs paths setup hold OCV "hold bufs"]
+puts [format "  %-30s %5s %6s %8s %8s %7s %11s %5s" class pairs paths setup hold OCV "hold bufs" SLVT]
 foreach class [lsort [dict keys $summary]] {
-  lassign [dict get $summary $class] count total setup hold worst top slice
-  puts [format "  %-30s %5d %6d %8.1f %8.1f %7.1f %5d/%-5d" $class $count $total $setup $hold $worst $top $slice]
+  lassign [dict get $summary $class] count total setup hold worst top slice slvt
+  puts [format "  %-30s %5d %6d %8.1f %8.1f %7.1f %5d/%-5d %5d" $class $count $total $setup $hold $worst $top $slice $slvt]
 }
 foreach class {"top to slice" "slice to top" "top tap to top tap" "region gate enable" "slice root gate enable"} {
   if {![dict exists $summary $class]} {
