@@ -948,15 +948,20 @@ SLVT
 
 The grade loads the SLVT libraries beside LVT, and the flow bars every SLVT cell as it bars RVT. Two setup
 repairs lift the bar: the one after the tree, with 40 ps of margin, and one more on the global route's
-wires, with 30 ps, by a hook that does nothing at 850 MHz (``flow/hooks/grade_route_repair.tcl``). A cell
-therefore becomes SLVT only on a path that fails, and only as the twin of the LVT cell it replaces, with the
-same footprint. Hold repair follows each time with SLVT barred again, because a faster cell only takes hold
+wires, by a hook that does nothing at 850 MHz (``flow/hooks/grade_route_repair.tcl``). A cell therefore
+becomes SLVT only on a path that fails, and only as the twin of the LVT cell it replaces, with the same
+footprint. Hold repair follows each time with SLVT barred again, because a faster cell only takes hold
 slack away. After the tree, an SLVT cell whose pins keep the 40 ps margin as LVT goes back to LVT to recover
 its leakage.
 
-The timing rounds after detailed routing keep SLVT barred, as at 850 MHz. At the grade they crashed the
-router's pin access whenever they changed cells, with or without Vt swaps (``grade slice route 1``), so the
-grade's setup has to close before detailed routing, with room for the wires. The cap of 25% of cells is far
+At 850 MHz the timing rounds after detailed routing repair what the extracted wires show. At the grade
+they crashed the router's pin access whenever they changed cells, with or without Vt swaps (``grade slice
+route 1``), so at the grade they repair nothing: setup and hold close on the global route, with room for
+what detailed routing takes, and a shortfall after routing goes to sign-off unrepaired. Detailed routing
+took 18.4 and 20.3 ps of setup from the global route's estimate in the slice's fourth and fifth routes and
+8.4 ps of hold in the fifth, and 8.5 ps of hold at the top, where it gave 12.2 ps of setup back. The hook
+therefore repairs setup with 45 ps of margin in the slice and 30 ps at the top, and hold with 20 ps at both
+levels. The cap of 25% of cells is far
 away: the signed-off slice has 342 SLVT cells of 33,880 (1.0%, ``grade slice route 1``).
 
 Port budgets
