@@ -333,8 +333,8 @@ been run against each row so far.
      - The grade shares the 3% as 0.7% in the slice (about 0.55% expected) and 2.3% at the top, in its
        locked limits. The total stays 3%.
      - IR checks of both grade sign-offs, IR map pictures
-     - slice at the grade: 0.49% VDD, 0.54% VSS of 0.7% (grade slice sign-off 1); the top is not
-       built yet: open
+     - slice at the grade: 0.54% of 0.7% on VSS (grade slice sign-off 1, and 0.54% again in release
+       1.1 try 1); top 2.12% on VSS and 1.98% on VDD of 2.3% with the slices loaded (release 1.1 try 1, run 5); the top is not signed off (two slews): open
    * - F2
      - The 1.0 slice SDC gives the top side an absolute 700 ps, so at 1.052 ns the slice keeps 317 ps
        from pin to register instead of 441 ps. ``st_valid`` to ``stamp_count`` (about 380 to 413 ps at SS,
@@ -344,8 +344,9 @@ been run against each row so far.
      - The grade's slice inputs get 576 ps outside, the outputs keep 700 ps and the minimum delays stay at
        -20 ps, so the slice keeps 441 ps. The top's side of an input crossing needs about 330 ps.
      - slack and port checks of the grade's slice sign-off, tap-pair tables of flat timing
-     - grade slice sign-off 1 passes slack (+1.6 ps, worst path inside the slice) and port skew;
-       the epoch gate enable closed in the flow; tap pairs wait for the grade's top: open
+     - the grade's slice passes slack (+12.8 ps at SS) and port skew (16.6 ps) with the release bars
+       (release 1.1 try 1, run 3); the epoch link's gate enable stops the repair at +24.8 ps on the global
+       route; at 1.052 ns every cross-tap class keeps hold at FF (14.8 ps at worst) and setup at SS (+13.8 ps at worst) in flat timing (release 1.1 try 1); the top is not signed off: open
    * - F3
      - At 53.977% and 8,331.5 um2 of free core the slice holds 1.9 um2 more cells before the size step
        adds a site column (6.36 um2, a die of 11,900.1 um2 against 11,900). One more row per slice makes the
@@ -355,8 +356,11 @@ been run against each row so far.
        from Vt swap, sizing and placement. An RTL change that grows the area ends the drop-in, and the die
        goal would then stand as a listed miss.
      - floorplan check and utilization script of the grade, die goals in sign-off
-     - both netlists byte for byte those of 1.0 and the slice core the same (grade place 1); slice
-       utilization 53.977% and die 11,894 um2 in grade slice sign-off 1; the top is not built yet: open
+     - both netlists byte for byte those of 1.0; utilization 53.977% and 54.908%, dies 11,894 and
+       62,393 um2, outlines, pin edges and layers and the bumps the same as 1.0's (release 1.1 try 1).
+       But 244 of the engine's 352 pins, all of them ingress and egress data and control pins, sit
+       elsewhere along their edge (up to 23.4 um), because pin placement follows the grade's placement,
+       so the controller's routing to the engine differs between grades: open
 
 The reviews also worked through these cases and found them sound: the dependency and age update when an
 older entry is refilled from an SRAM, rule changes mid-stream, the epoch link topology (all four epochs, no

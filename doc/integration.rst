@@ -27,16 +27,23 @@ Liberty                     1.0's timing                           the grade's o
 threshold voltages          LVT (RVT clock gates)                  LVT with SLVT on failing paths
 static IR share             1.0% slice, 2.0% top                   0.7% slice, 2.3% top
 SRAM power for IR (est.)    1.4 and 0.5 mW                         1.57 and 0.56 mW
-supply current              272 mA at TT (est.)                    about 1.118 times 1.0's (est., not
-                                                                   yet measured)
+supply current              272 mA at TT (est.)                    305 mA at TT (est., 213.6 mW,
+                                                                   release 1.1 try 1)
 hand-off folder             ``build/handoff``                      ``build/handoff950``
 ==========================  =====================================  =====================================
 
-The grade's slice gives SIGNOFF PASS (``grade slice sign-off 1``). Its LEF has 1.0's outline and its pins
-on the same sides and layers, but 216 of its 283 pins sit elsewhere along their edge (0.1 to 25.7 um),
-because pin placement follows the timing-driven placement, and its obstructions add the SLVT implant layers
-(``grade slice route 1``). The slice is inside the engine, so only the engine's own pins matter to the
-controller, and they are checked once the grade's top is built. Until then the grade is not signed off.
+The grade is not signed off. In ``release 1.1 try 1`` its slice gives SIGNOFF PASS with the release bars
+and its top fails two slews (a clock leaf at TT and one output at SS), so the grade's views are not for
+integration yet. What that try's views show against release 1.0's (``scripts/lef_compare.py``):
+
+- The engine's LEF has the same outline, the same 352 pin names on the same edges and layers, and the same
+  VDD and VSS bump pins, ``core_clk`` and ``core_rst_n``. But 244 of its pins, every one an ingress or
+  egress pin (``ig0_`` 49, ``ig1_`` 59, ``eg0_`` 67, ``eg1_`` 69), sit elsewhere along their edge, by 0.05
+  to 23.4 um (median 2.8 um), because pin placement follows the grade's placement. The controller's routes
+  to those pins would differ between the grades, so the grade is not yet a drop-in for 1.0: open.
+- The obstructions cover the same area on every layer and add the SLVT implant layers (SLVTN, SLVTP).
+- Inside the engine the slice's LEF keeps its outline, pin edges and layers, with 216 of its 283 pins moved
+  along their edge (0.1 to 25.7 um).
 
 Outline and placement
 ---------------------

@@ -962,7 +962,11 @@ took 18.4 and 20.3 ps of setup from the global route's estimate in the slice's f
 8.4 ps of hold in the fifth, and 8.5 ps of hold at the top, where it gave 12.2 ps of setup back. The hook
 therefore repairs setup with 45 ps of margin in the slice and 30 ps at the top, and hold with 20 ps at both
 levels. The cap of 25% of cells is far
-away: the signed-off slice has 342 SLVT cells of 33,880 (1.0%, ``grade slice route 1``).
+away. In ``release 1.1 try 1`` the slice has 529 SLVT cells of 36,010 (1.47%), 398 of them in the window
+unit, 87 in the slice's own buffers and 39 in the epoch unit; the top has 62 of 39,408 (0.16%), 36 of them
+in the steering unit and 18 in ingress lane 1; the engine has 2,178 of 183,448 (1.19%). The hold repair at
+20 ps of margin raised the hold buffers to 5.0% of the slice's cell area and 6.7% of the top's (2.2% and
+1.6% at 850 MHz), within the 8% target.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -993,7 +997,18 @@ with the slices loaded (``release 1.0``). At the grade that becomes about 14.8 m
 and the bumps are a package assumption, so the grade shares the 3% out again from the measured parts. The
 slice's 0.49% becomes about 0.55%, so it gets 0.7% (4.9 mV) and the top 2.3% (16.1 mV). That leaves each
 level about 0.15 and 0.19 points of margin, and the total stays at 3%. The grade's slice measured 0.54% on VSS and 0.49%
-on VDD at 41.95 mW (``grade slice sign-off 1``, est.).
+on VDD at 41.95 mW (``grade slice sign-off 1``, est.), and 0.54% again at 41.99 mW in ``release 1.1 try
+1``. In that run the top measured 2.12% on VSS and 1.98% on VDD at 213.61 mW, each slice at its own
+41.99 mW (est.), close to the 2.11% and 2.01% derived above.
+
+Clock
+~~~~~
+
+The H-tree script, taps and leaf ends are those of 1.0. Flat timing at 1.052 ns on the layouts of
+``release 1.1 try 1`` gives an insertion delay of 516.9 ps, a flop skew of 79.5 ps and a tap spread of
+5.8 ps at SS (58.3 and 3.3 ps at FF). In the tap-pair tables every cross-tap class keeps positive hold at
+FF with SLVT cells on its hold paths, 14.8 ps at worst from one top tap to another and 19.0 ps from a slice
+to the top, and positive setup at SS, +13.8 ps at worst. The worst cross-tap OCV is 72.0 ps at FF.
 
 Known risks
 -----------

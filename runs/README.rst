@@ -40,4 +40,9 @@ release 1.0, scripts    flat timing  +13.5  --       +7.6   --        --      --
 950: slice place 1      placement    -4.5   -5.2     -20.2  --        --      4,520     `grade place 1 <grade-place-1.rst>`_
 950: top place 1        placement    -76.7  -36,993  +1.6   --        --      4,799     `grade place 1 <grade-place-1.rst>`__
 950: slice route 1      sign-off     +1.6   0        +2.0   0         0       4,794     `grade slice route 1 <grade-slice-route-1.rst>`_, `sign-off <grade-slice-signoff-1.rst>`__
+1.1 try 1, 850 slice    sign-off     +13.5  0        +7.0   0         0       4,744     `release 1.1 try 1 <release-1.1-try-1.rst>`_
+1.1 try 1, 850 top      sign-off     +39.1  0        +7.6   0         0       4,997     `release 1.1 try 1 <release-1.1-try-1.rst>`__
+950: 1.1 try 1, slice   sign-off     +12.8  0        +13.2  0         0       4,950     `release 1.1 try 1 <release-1.1-try-1.rst>`__
+950: 1.1 try 1, top     sign-off     +13.8  0        +6.1   0         0       5,333     `release 1.1 try 1 <release-1.1-try-1.rst>`__
+950: 1.1 try 1, flat    flat timing  +12.8  --       +7.4   --        --      --        `release 1.1 try 1 <release-1.1-try-1.rst>`__
 ======================  ===========  =====  =======  =====  ========  ======  ========  =======================================================================

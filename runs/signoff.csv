@@ -21,18 +21,18 @@ toe_slice_950,bench_ingress_x1000,2000
 toe_slice_950,bench_random_egress_x1000,1997
 toe_slice_950,bench_random_ingress_x1000,2000
 toe_slice_950,bench_single_slice_x1000,1000
-toe_slice_950,cell_area_um2,4794.4
+toe_slice_950,cell_area_um2,4950.41
 toe_slice_950,core_area_um2,11425.9
 toe_slice_950,die_area_um2,11893.7
 toe_slice_950,excepted_endpoints,0
 toe_slice_950,exceptions,4
-toe_slice_950,hold_slack_ns,0.001999
+toe_slice_950,hold_slack_ns,0.013159
 toe_slice_950,period_ns,1.052
-toe_slice_950,power_mw,41.9461
-toe_slice_950,setup_slack_ns,0.001598
+toe_slice_950,power_mw,41.9867
+toe_slice_950,setup_slack_ns,0.012803
 toe_slice_950,synth_cells,32452
 toe_slice_950,timed_endpoints,19400
-toe_slice_950,wire_length_um,253558
+toe_slice_950,wire_length_um,256494
 toe_top,bench_egress_x1000,2000
 toe_top,bench_ingress_x1000,2000
 toe_top,bench_random_egress_x1000,1997
@@ -50,3 +50,20 @@ toe_top,setup_slack_ns,0.039074
 toe_top,synth_cells,34398
 toe_top,timed_endpoints,24778
 toe_top,wire_length_um,266701
+toe_top_950,bench_egress_x1000,2000
+toe_top_950,bench_ingress_x1000,2000
+toe_top_950,bench_random_egress_x1000,1997
+toe_top_950,bench_random_ingress_x1000,2000
+toe_top_950,bench_single_slice_x1000,1000
+toe_top_950,cell_area_um2,5333.1
+toe_top_950,core_area_um2,61292.9
+toe_top_950,die_area_um2,62392.5
+toe_top_950,excepted_endpoints,0
+toe_top_950,exceptions,4
+toe_top_950,hold_slack_ns,0.006124
+toe_top_950,period_ns,1.052
+toe_top_950,power_mw,213.609
+toe_top_950,setup_slack_ns,0.013753
+toe_top_950,synth_cells,34398
+toe_top_950,timed_endpoints,24778
+toe_top_950,wire_length_um,271647
