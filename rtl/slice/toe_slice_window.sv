@@ -288,17 +288,16 @@ module toe_slice_window #(
         end
     end
 
-    // spilled rows, kept per entry
+    // Spilled rows, kept per entry. Every later spill write is of a younger descriptor, which may never hold
+    // back an entry that is already waiting, since that entry may hold a late credit. So an entry takes the
+    // rows present at its insertion and then only sees them clear.
     for (genvar i = 0; i < N; i++) begin : g_row_spilled
-        logic [5:0] row;
         logic [3:0] base;
         logic [3:0] written;
 
-        assign row = insert[i] ? new_row : stream[i][7:2];
-
         for (genvar q = 0; q < 4; q++) begin : g_queue
             assign base[q] = insert[i] ? rows_present[64*q + new_row] : row_spilled[i][q];
-            assign written[q] = spill_write & (spill_queue == q) & (spill_row == row);
+            assign written[q] = insert[i] & spill_write & (spill_queue == q) & (spill_row == new_row);
         end
 
         always_ff @(posedge clk) begin
@@ -358,9 +357,11 @@ module toe_slice_window #(
         assign stage_blocked = stage_valid & depend_column[i];
 
         // The spill check uses only the oldest spilled entry of each queue, and only where the entry's
-        // rule row is spilled. A read register that is still loading blocks every such entry.
+        // rule row is spilled. A read register that is still loading keeps its age bit from the entry that
+        // last left it, and the rest of that part is younger still, so it blocks only where that entry was
+        // older.
         assign spill_blocked = |(head_valid & head_older[i] & ({4{fence[i]}} | (row_spilled[i] & ~spill_passes)))
-                             | |(spill_gap & other_queue & ({4{fence[i]}} | row_spilled[i]));
+                             | |(spill_gap & other_queue & head_older[i] & ({4{fence[i]}} | row_spilled[i]));
 
         assign released = !fence[i] | fence_released[fence_slot[i]];
         assign rest[i] = !blocked & !stage_blocked & !fence_blocked & !spill_blocked & released & lane_room[stream[i][7]];

@@ -1,10 +1,9 @@
 // Egress credits per lane and class, behind a gate on the always-on branch. Returns from the fabric are counted once
 // eg*_crd_ready is high. A descriptor takes a credit at steering only when one is free and no older
 // descriptor of its lane and class still waits for one; otherwise it waits in its slice, and we send late
-// credits on crd_grant to the wanting slices in turn. The decoder takes lane 1 completion credits for answers.
-module toe_credit #(
-    parameter int GRANT_GAP = 5
-) (
+// credits on crd_grant to every wanting slice, one a cycle per slice, lane and class, as far as free credits
+// and waiting descriptors allow. The decoder takes lane 1 completion credits for answers.
+module toe_credit (
     input  logic              clk,
     input  logic              rst_n,
     input  logic              scan_en,
@@ -41,15 +40,14 @@ module toe_credit #(
     logic [7:0]            want [4];
     logic [7:0]            back [4];
     logic [7:0]            grant [4];
-    logic [2:0]            gap [4][8];
     logic [7:0][1:0]       pointer;
 
-    logic [7:0]            request [4];
     logic [7:0]            available_flat;
-    logic [7:0]            grant_now;
-    logic [7:0][1:0]       chosen;
+    logic [7:0][3:0]       grant_now;
+    logic [7:0][2:0]       grant_count;
+    logic [7:0][1:0]       last_chosen;
     logic                  answer_now;
-    logic [7:0][1:0]       given_now;
+    logic [7:0][2:0]       given_now;
     logic [7:0]            take_now;
     logic [7:0]            miss_now;
     logic [7:0][2:0]       backs_now;
@@ -57,7 +55,7 @@ module toe_credit #(
 
     logic                  clk_credit;
     logic                  credit_busy;
-    logic [2:0]            grant_tail;
+    logic                  grant_held;
 
     // Captured slice and fabric inputs
     always_ff @(posedge clk) begin
@@ -70,22 +68,16 @@ module toe_credit #(
         end
     end
 
-    // The counts, the captured wants and backs and the grant state move only while a slice wants or returns a
-    // credit, the fabric returns one, a descriptor waits in I2 or the decoder asks. Gaps run out within
-    // GRANT_GAP cycles of the last grant, so grant_tail keeps the gate open that long. The enable takes the
-    // registered I2 valid bits rather than the steering decision, which comes late from the context read.
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            grant_tail <= 3'd0;
-        end else if (|grant_now) begin
-            grant_tail <= 3'(GRANT_GAP);
-        end else if (grant_tail != 3'd0) begin
-            grant_tail <= grant_tail - 3'd1;
-        end
-    end
-
+    // The counts, the captured wants and backs and the grant registers move only while a slice wants or returns a
+    // credit, a grant is out, the fabric returns one, a descriptor waits in I2 or the decoder asks. The enable
+    // takes the registered I2 valid bits rather than the steering decision, which comes late from the context
+    // read.
     always_comb begin
-        credit_busy = (grant_tail != 3'd0) | (|returned) | (|steer_pending) | credit_request | (|crd_want) | (|crd_back);
+        grant_held = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+            grant_held = grant_held | (|grant[k]);
+        end
+        credit_busy = grant_held | (|returned) | (|steer_pending) | credit_request | (|crd_want) | (|crd_back);
         for (int k = 0; k < 4; k++) begin
             credit_busy = credit_busy | (|want[k]) | (|back[k]);
         end
@@ -114,42 +106,44 @@ module toe_credit #(
         returned_class <= return_class;
     end
 
-    // Late grants, round robin over the slices of each queue. A grant loaded at edge g reaches the slice's port
-    // register at g+1, its crd_want register shows the result at g+3 and our copy at g+4. Until then the old
-    // want would draw a second grant that only comes back on crd_back, so we leave that slice out for
-    // GRANT_GAP cycles, which is four plus one edge of margin.
-    always_comb begin
-        for (int k = 0; k < 4; k++) begin
-            for (int queue = 0; queue < 8; queue++) begin
-                request[k][queue] = want[k][queue] & (gap[k][queue] == 3'd0);
-            end
-        end
-    end
-
+    // Late grants, one a cycle to each wanting slice, up to the free credits and the waiting descriptors, in
+    // turn from the slice after the last one served. A grant loaded at edge g reaches our copy of the slice's
+    // want at g+4, so a slice whose last waiting entry took it draws up to three more that come back on
+    // crd_back. The waiting count bounds them, and each one that it counts short is on its way back.
     always_comb begin
         logic [1:0] slice;
+        logic [2:0] budget;
         for (int queue = 0; queue < 8; queue++) begin
-            grant_now[queue] = 1'b0;
-            chosen[queue] = pointer[queue];
-            for (int offset = 3; offset >= 0; offset--) begin
+            budget = 3'd4;
+            if (free_credits[queue] < 8'd4) begin
+                budget = free_credits[queue][2:0];
+            end
+            if (waiting[queue] < {7'd0, budget}) begin
+                budget = waiting[queue][2:0];
+            end
+            grant_now[queue] = 4'd0;
+            grant_count[queue] = 3'd0;
+            last_chosen[queue] = pointer[queue];
+            for (int offset = 0; offset < 4; offset++) begin
                 slice = pointer[queue] + 2'(offset);
-                if (request[slice][queue]) begin
-                    grant_now[queue] = (free_credits[queue] != 8'd0) & (waiting[queue] != 10'd0);
-                    chosen[queue] = slice;
+                if (want[slice][queue] && (grant_count[queue] < budget)) begin
+                    grant_now[queue][slice] = 1'b1;
+                    grant_count[queue] = grant_count[queue] + 3'd1;
+                    last_chosen[queue] = slice;
                 end
             end
         end
     end
 
-    // Credits handed out this cycle: late grant first, then the decoder, then steering
+    // Credits handed out this cycle: late grants first, then the decoder, then steering
     always_comb begin
-        answer_now = credit_request & (free_credits[ANSWER_QUEUE] > {7'd0, grant_now[ANSWER_QUEUE]});
+        answer_now = credit_request & (free_credits[ANSWER_QUEUE] > {5'd0, grant_count[ANSWER_QUEUE]});
         for (int queue = 0; queue < 8; queue++) begin
-            given_now[queue] = {1'b0, grant_now[queue]};
+            given_now[queue] = grant_count[queue];
             if (queue == ANSWER_QUEUE) begin
-                given_now[queue] = given_now[queue] + {1'b0, answer_now};
+                given_now[queue] = given_now[queue] + {2'd0, answer_now};
             end
-            available_flat[queue] = (waiting[queue] == 10'd0) & (free_credits[queue] > {6'd0, given_now[queue]});
+            available_flat[queue] = (waiting[queue] == 10'd0) & (free_credits[queue] > {5'd0, given_now[queue]});
         end
     end
 
@@ -181,33 +175,26 @@ module toe_credit #(
                 waiting[queue] <= 10'd0;
             end else begin
                 free_credits[queue] <= free_credits[queue] + {7'd0, return_now[queue]} + {5'd0, backs_now[queue]}
-                                       - {6'd0, given_now[queue]} - {7'd0, take_now[queue]};
+                                       - {5'd0, given_now[queue]} - {7'd0, take_now[queue]};
                 waiting[queue] <= waiting[queue] + {9'd0, miss_now[queue]} + {7'd0, backs_now[queue]}
-                                  - {9'd0, grant_now[queue]};
+                                  - {7'd0, grant_count[queue]};
             end
         end
     end
 
-    // Grant register, pointers and gaps
+    // Grant registers and pointers
     always_ff @(posedge clk_credit) begin
         for (int queue = 0; queue < 8; queue++) begin
             if (!rst_n) begin
                 pointer[queue] <= 2'd0;
-            end else if (grant_now[queue]) begin
-                pointer[queue] <= chosen[queue] + 2'd1;
+            end else if (grant_count[queue] != 3'd0) begin
+                pointer[queue] <= last_chosen[queue] + 2'd1;
             end
             for (int k = 0; k < 4; k++) begin
                 if (!rst_n) begin
                     grant[k][queue] <= 1'b0;
-                    gap[k][queue] <= 3'd0;
-                end else if (grant_now[queue] && (chosen[queue] == 2'(k))) begin
-                    grant[k][queue] <= 1'b1;
-                    gap[k][queue] <= 3'(GRANT_GAP);
                 end else begin
-                    grant[k][queue] <= 1'b0;
-                    if (gap[k][queue] != 3'd0) begin
-                        gap[k][queue] <= gap[k][queue] - 3'd1;
-                    end
+                    grant[k][queue] <= grant_now[queue][k];
                 end
             end
         end

@@ -3,7 +3,9 @@
 // opens, so we capture it even while the ingress end sleeps.
 // I1 reads the context row into I2, where the descriptor waits until steering takes it and the incremented
 // ingress sequence is written back. Every entry counts the descriptors of the other lane that were accepted
-// before it and are still held here, so that a fence can wait until that count is zero.
+// before it and are still held here, so that a fence can wait until that count is zero. The count drops by
+// one at every pop of the other lane, so a pop must take that lane's oldest entry, one at a time: the decoder
+// gets a packet out of I1 only while I2 is empty.
 module toe_ingress #(
     parameter logic LANE = 1'b0
 ) (
@@ -111,7 +113,7 @@ module toe_ingress #(
 
     // I1 movement
     assign i1_packet = LANE & (i1_data[62:56] == 7'h7f);
-    assign packet_valid = i1_valid & i1_packet;
+    assign packet_valid = i1_valid & i1_packet & !i2_valid;
     assign packet_data = i1_data;
     assign i1_to_i2 = i1_valid & !i1_packet & !stop & !table_read & (!i2_valid | steer_go);
     assign i1_free = !i1_valid | i1_to_i2 | (packet_valid & packet_take);
