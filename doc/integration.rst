@@ -135,7 +135,8 @@ Reset
 of ``toe_reset_sync`` on the top's always-on branch synchronise it, and every other flop is reset
 synchronously from their output, so the clock must run while the reset is asserted. After release the engine sweeps its tables for 128 cycles and raises ``ig*_ready`` and
 ``eg*_crd_ready`` together at the 133rd ``core_clk`` edge, counting as edge 1 the first edge at which
-``core_rst_n`` is high. In ``scan_mode`` the reset comes straight from the pin.
+``core_rst_n`` is high. In ``scan_mode`` the reset comes straight from the pin. The pin has no input delay
+and no removal check: its SDC bounds it to the synchroniser within 55% of the period (647 ps at 850 MHz).
 
 Scan
 ----

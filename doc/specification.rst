@@ -115,14 +115,23 @@ sweeps are done, and the fabric then returns one credit per free buffer. A descr
 steering (``st_credit``) when one is free and no older descriptor of its lane and class still waits for one.
 
 A descriptor steered without a credit waits in its slice until it is ready in every other respect. The slice
-then raises ``crd_want[4*lane+class]``, and the top sends a late credit on ``crd_grant`` to one wanting
-slice at a time, in turn by slice number, starting from slice 0 after reset. The slice gives it to its
-oldest entry of that lane and class that waits for one, or hands it back on ``crd_back``. A fence takes no
+then raises ``crd_want[4*lane+class]``. Each cycle the top sends a late credit on ``crd_grant`` to every
+slice that wants one of a lane and class, one per slice, as far as free credits and waiting descriptors
+go, in turn from the slice after the last one served (slice 0 first after reset). Late credits are thus
+served at up to one a cycle per slice and four a cycle per lane and class. When a lane 1 completion credit
+comes back, a waiting late grant takes it first, then the decoder's answer, then steering. The slice gives
+a late credit to its oldest entry of that lane and class that waits for one, or hands it back on
+``crd_back``. The top sees a slice's want drop four edges after the grant that served its last waiting
+entry, so that slice may draw up to three more credits, which come back on ``crd_back``. A fence takes no
 late credit before it is released.
 
 A credit is therefore held only by an entry that is older than every uncredited entry of its lane and class,
-or by an entry that is ready, so credits cannot deadlock. The want and grant loop takes several cycles, so a
-descriptor that meets a free credit at steering never enters it, and an idle engine keeps its latency.
+or by an entry that is ready, which nothing younger can hold back (Matrix, wakeup and select), so credits cannot
+deadlock. A late credit that the waiting count misses is one on its way back on ``crd_back``. After a
+shortage, four busy slices drain their waiting descriptors faster than a lane can steer new ones, so the
+waiting count returns to zero and steering takes credits again. The want and grant loop takes several
+cycles, so a descriptor that meets a free credit at steering never enters it, and an idle engine keeps its
+latency.
 
 Fences and epochs
 -----------------
@@ -131,7 +140,8 @@ A fence must leave after every descriptor accepted before it, on either lane. Th
 that order.
 
 At steering, a fence is steered alone in its cycle, and only once the other lane holds nothing in I1 to I3
-that was accepted before it. It puts a marker into all four steering FIFOs (``st_mark``), and carries
+that was accepted before it. Each ingress entry counts the other lane's older entries still held, and the
+count drops by one at each pop of that lane, which always takes the lane's oldest entry. It puts a marker into all four steering FIFOs (``st_mark``), and carries
 ``st_drained``, the slices that held nothing older at that moment, taken from the top's free-entry counts.
 At most eight fences are outstanding between steering and egress, and the ninth waits at I3.
 
@@ -170,8 +180,8 @@ sequence.
 Configuration decoder
 ---------------------
 
-The decoder takes stream-255 packets out of lane 1 after I1 and handles one at a time, so lane 1 waits
-behind a packet in progress. Each context or egress table access takes one cycle from the pipeline of the
+The decoder takes stream-255 packets out of lane 1's I1, only while I2 is empty, so that a packet never
+leaves ahead of an older descriptor. It handles one at a time, so lane 1 waits behind a packet in progress. Each context or egress table access takes one cycle from the pipeline of the
 stream's lane. Rule rows are read and written through the owning slice's ``cfg_`` port, one request at a
 time.
 
@@ -209,8 +219,9 @@ row and its column of the matrix. Each window entry keeps the six rule bits of i
 ``pass`` bits, ``ro_pass`` and ``ido_pass``).
 
 Two structures cover what the windows do not see. Each queue keeps a 64-bit vector of the rule rows present
-in its SRAM part, set on write and cleared when the part empties. The slice also lists up to eight pending
-fences by stream and stamp.
+in its SRAM part, set on write and cleared when the part empties. A window entry takes the row bits of the
+other queues at insertion and afterwards only sees them clear, because every later spill is younger than the
+entry. The slice also lists up to eight pending fences by stream and stamp.
 
 Matrix, wakeup and select
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,10 +233,14 @@ pair. Entry i is ready when all of these hold:
 - it is valid and holds a credit,
 - no valid entry holds a dependency bit against it,
 - no pending fence of its stream is older,
-- no queue whose SRAM part holds its rule row has an oldest spilled entry older than i of a class that i may
-  not pass (ID-based overrides are not applied there),
+- no queue whose SRAM part held its rule row at insertion has an oldest spilled entry older than i of a
+  class that i may not pass (ID-based overrides are not applied there), where a read register that is
+  reloading counts as older if the entry that last left it was,
 - its lane has ``is_room``,
 - for a fence, every slice outside ``st_drained`` has reached its marker.
+
+Apart from ``is_room``, which the merge lowers only while its FIFO drains, no term can be set by a younger
+arrival, so an entry that took a late credit is never held back by anything younger.
 
 Select takes the ready entry with no older ready entry and clears its valid bit in the same cycle, so a
 dependent entry issues in the cycle after its blocker. Only the valid bits close a loop through wakeup and
@@ -314,7 +329,7 @@ region's gate and an always-on branch, which holds the ingress valid and skid co
 the gate enables and the reset synchroniser. Each lane's skid and I1 data sit behind a further gate on that
 branch, opened by the lane's accept or a waiting skid entry. The credit counts, the captured wants and backs
 and the grant state sit behind one more, opened by any credit traffic, by a steered descriptor, by the
-decoder's request, or for ``GRANT_GAP`` cycles after a late grant. When the engine is idle every region, slice
+decoder's request, or while a late grant is out. When the engine is idle every region, slice
 and group gate is closed, and only the H-tree, the always-on registers, the gates' own clock pins and leakage
 remain, against the 15% idle target at TT.
 
@@ -406,7 +421,10 @@ Reset and sweeps
 
 ``core_rst_n`` is synchronised by the two flops of ``toe_reset_sync`` on the top's always-on branch, and
 only those two flops see the pin. Every other flop, the slices included, is reset synchronously from their
-output, so every flop but the two can be scanned. In ``scan_mode`` the reset comes from the pin. The
+output, so every flop but the two can be scanned. In ``scan_mode`` the reset comes from the pin. Sign-off
+takes the pin as an asynchronous input, with a reset crossing through the synchroniser and, in shift, a
+test-mode crossing to every flop. The SDCs bound it to the synchroniser within 55% of the period and give it
+no removal check, because the second stage settles a release that the first one catches late. The
 synchronised reset reaches each slice on its ``core_rst_n`` port and is timed there like any other slice
 input.
 
@@ -574,7 +592,8 @@ Only the spread of the port registers about that mean, and OCV, fall on the port
 Top ports
 ~~~~~~~~~
 
-The ingress input delay is 45% of the period and the egress output delay 50%.
+The ingress input delay is 45% of the period and the egress output delay 50%. ``core_rst_n`` has no input
+delay (Reset and sweeps).
 
 =========  ============================  ===================================================
 ports      outside the engine            inside, less 35 ps setup uncertainty

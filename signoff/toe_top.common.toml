@@ -57,3 +57,16 @@ input_pct = [0, 45]
 output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
+
+# The reset pin, asynchronous by the Kastelruth-TOE interface (Reset). Test mode takes it
+# straight to every flop, so that entry comes first in the shift mode.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "with scan_mode high the reset goes from the pin to every flop, so that all of them can be scanned, and the tester holds it steady while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "asserted at once and released through the two-flop synchroniser, whose output alone resets the engine"
