@@ -143,8 +143,9 @@ Scan
 
 The engine has 38 chains: 6 at the top (``scan_in[5:0]``, ``scan_out[5:0]``) of 956 or 957 flops, and 8 in
 each slice (``scan_in[37:6]``) of 575 or 576 flops. The netlist has 24,147 scan flops, all on chains, and the
-scan shift simulation of ``closure 2`` flushed every chain. ``scan_en`` selects shift and ``scan_mode`` holds the reset at the pin and opens the
-clock gates through their test enables. Shift runs at 100 MHz. Lockup latches (``DLLx1``) sit where a chain
+scan shift simulation of ``closure 2`` flushed every chain. ``scan_en`` selects shift and opens every
+clock gate through its test enable, and ``scan_mode`` takes the reset from the pin. In capture each gate
+follows its functional enable. Shift runs at 100 MHz. Lockup latches (``DLLx1``) sit where a chain
 crosses from one tap to another, so a chain may be shifted across the engine at that rate without hold
 fixes of the chip's own.
 

@@ -20,7 +20,8 @@ bits    field      use
 51      fence      waits for every older descriptor in the engine
 50:48   reserved   carried through unchanged
 47:32   requester  compared for ID-based ordering
-31:16   sequence   ignored at ingress, the stream's egress sequence number at egress
+31:16   sequence   ignored at ingress, at egress the number of descriptors of the stream sent
+                   before this one since reset, modulo 2^16 (the first is 0)
 15:0    handle     carried through unchanged
 ======  =========  ==========================================================================
 
@@ -84,6 +85,7 @@ scan_out               out    38      chains, same order
 
 ``ig*_ready`` is registered and does not depend on ``ig*_valid`` in the same cycle. The ingress input
 register sits behind a two-entry skid buffer, so a descriptor offered while ready is high is accepted.
+A sender may lower ``ig*_valid`` or change ``ig*_data`` until its descriptor is accepted.
 ``eg*_valid`` is never raised without a credit of that lane and class. Egress has no ready.
 
 Credits
@@ -92,8 +94,9 @@ Credits
 The engine starts each lane and class with no credit. Once ``eg*_crd_ready`` rises the fabric returns
 one credit per free buffer, one a cycle per lane, on ``eg*_crd_valid`` with ``eg*_crd_class``. A return
 while ``eg*_crd_ready`` is low is ignored, so after every reset the fabric advertises each free buffer
-again. Each egress descriptor consumes one credit of its lane and class. Configuration answers consume
-lane 1 completion credits.
+again. The fabric must advertise at most 255 buffers per lane and class, because the engine counts credits
+in 8 bits and 256 returns of one class leave it with none. Each egress descriptor consumes one credit of
+its lane and class. Configuration answers consume lane 1 completion credits.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -148,8 +151,9 @@ row is not touched. Stream 255 can't be swapped (status 3), because configuratio
 slice.
 Each stream keeps its own ingress and egress sequence numbers. A rule write reaches descriptors that
 enter a slice window after it, so a descriptor of that stream accepted before the packet may see either
-rule. A context or egress read of a stream with traffic returns the row as it stood in one cycle while
-the packet was in progress.
+rule. For a stream of lane 0, a descriptor accepted after the packet may also see either rule until an
+answer to a later packet has left ``eg1_``. A context or egress read of a stream with traffic returns the
+row as it stood in one cycle while the packet was in progress.
 
 An answer takes its lane 1 completion credit before it enters the merge's response path. A fence waits
 only for answers that are already in that path when the fence enters its staging FIFO, so an answer
@@ -159,12 +163,14 @@ Reset
 ~~~~~
 
 ``core_rst_n`` is synchronised by two flops and the synchronised reset drives every other register,
-including the slices. Reset drops every descriptor in flight, clears the credit counts, lowers
-``eg*_crd_ready`` and ``ig*_ready``, clears the four top tables (128 cycles) and sets every slice's rule
-rows to strict (64 cycles). ``ig*_ready`` and ``eg*_crd_ready`` rise together when both sweeps are done,
-and are first high at the 133rd rising edge of ``core_clk``, counting as edge 1 the first edge at which
-``core_rst_n`` is high (two synchroniser edges, 128 table rows, then the open and ready registers). No
-descriptor, credit or packet is accepted before then.
+including the slices. Reset takes effect at the first rising edge after ``core_rst_n`` falls. A descriptor
+or credit handshaked at that edge is dropped, and ``ig*_ready``, ``eg*_valid`` and ``eg*_crd_ready`` are
+low from that edge on. Reset drops every descriptor in flight, clears the credit counts, clears the four
+top tables (128 cycles) and sets every slice's rule rows to strict (64 cycles). ``ig*_ready`` and
+``eg*_crd_ready`` rise together when both sweeps are done, and are first high at the 133rd rising edge of
+``core_clk``, counting as edge 1 the first edge at which ``core_rst_n`` is high (two synchroniser edges,
+128 table rows, then the open and ready registers). In ``scan_mode``, which takes the reset from the pin,
+they are first high at the 131st edge. No descriptor, credit or packet is accepted before then.
 
 ``toe_slice`` ports
 -------------------
@@ -183,12 +189,12 @@ st_valid        in     1      a descriptor from the steering FIFO
 st_data         in     48     the descriptor in 48-bit form
 st_credit       in     1      the descriptor took its egress credit at steering
 st_mark         in     1      a fence marker, alone or with the fence descriptor itself
-st_drained      in     4      with a fence: slices that held nothing older, in the order own,
-                              horizontal neighbour, vertical neighbour, diagonal
+st_drained      in     4      with a fence: slices that held nothing older, bit 0 the own slice, bit 1
+                              the horizontal neighbour, bit 2 the vertical neighbour, bit 3 the diagonal
 st_hold         out    1      the stamp span is near its limit, the top sends nothing more
 is_valid        out    1      issue of one descriptor
 is_data         out    48     the issued descriptor
-is_room         in     2      the staging FIFO of each lane has room for every issue in flight
+is_room         in     2      bit l: the staging FIFO of lane l has room for every issue in flight
 crd_want        out    8      bit 4*lane+class: a ready entry waits for a late credit
 crd_grant       in     8      a late credit for that lane and class
 crd_back        out    8      a late credit that found no taker, returned
@@ -198,7 +204,8 @@ cfg_row         in     6      rule row
 cfg_wdata       in     28     rule row to write
 cfg_rvalid      out    1      access done, one per request
 cfg_rdata       out    28     rule row read
-cfg_ready       out    1      the rule sweep is done
+cfg_ready       out    1      the rule sweep is done, first high at the 67th rising edge, counting as
+                              edge 1 the first edge at which the slice's ``core_rst_n`` is high
 eph_in          in     16     horizontal epoch link, from the neighbour
 eph_out         out    16     horizontal epoch link, to the neighbour
 epv_in          in     16     vertical epoch link, from the neighbour
@@ -216,11 +223,15 @@ slice's queue capacity of 128.
 
 A descriptor is issued only while ``is_room`` of its lane was high when it was selected. A credit granted
 on ``crd_grant`` goes to the oldest entry of that lane and class that waits for one, else it is returned
-on ``crd_back``. Each ``cfg_valid`` is answered by one ``cfg_rvalid`` within four cycles, and the top
-sends the next request only after the answer.
+on ``crd_back``. ``crd_want`` is registered, so it stays high for one cycle after the last waiting entry
+of its lane and class has taken a credit, and a grant in that cycle comes back on ``crd_back``. Each
+``cfg_valid`` is answered by one ``cfg_rvalid`` within four cycles, and the top sends the next request
+only after the answer.
 
 The epoch links carry ``{forwarded[7:0], own[7:0]}``. ``eph_out`` forwards the own epoch received on
 ``epv_in``, and ``epv_out`` forwards the one received on ``eph_in``, so each slice sees the drain epochs of
 its horizontal neighbour, its vertical neighbour and the diagonal one. A slice's drain epoch counts the
 markers for which the slice holds no older entry in its input register, queues, windows or issue
-register.
+register. The own epoch advances by at most one marker a cycle. It reaches a marker at most nine edges
+after the edge that loads the slice's last entry older than that marker into the issue register (two
+edges, then one for each of up to seven older markers still waiting).

@@ -102,8 +102,10 @@ drains one descriptor a cycle into the slice.
 
 The top keeps, per slice and class, the exact number of free entries in the slice's queue (128 after reset),
 counting down at steering and up at every issue. A descriptor is steered only when its class has a free
-entry and its FIFO has room, so the slice needs no ready. The slice's only stall is ``st_hold``, which it
-raises when its next arrival stamp would come within 2^15 minus 64 of its oldest live stamp. Stamps are
+entry and its FIFO has room, so the slice needs no ready. The slice's only stall is ``st_hold``. It counts
+its live entries in blocks of 4096 stamps and raises ``st_hold`` when its next arrival stamp reaches 2^15
+minus 64 past the first stamp of the oldest block that holds a live entry, up to 4,095 arrivals earlier
+than the oldest live stamp alone would need. Stamps are
 compared modulo 2^16, so this keeps every live stamp within half the range, and the 64 spare values more
 than cover the four transfers that may still arrive during the round trip of ``st_hold``.
 
