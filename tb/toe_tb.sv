@@ -95,6 +95,8 @@ module toe_tb;
     int free_buffers[2][4];
     logic withhold[2][4];
     int buffer_limit;
+    int return_lag;
+    longint lagging_returns[2][4][$];
     logic [1:0] return_class[2];
     logic credit_delay_valid[2];
     logic [1:0] credit_delay_class[2];
@@ -132,6 +134,7 @@ module toe_tb;
             for (int c = 0; c < 4; c++) begin
                 credits[l][c] = 0;
                 free_buffers[l][c] = buffer_limit;
+                lagging_returns[l][c].delete();
             end
             credit_delay_valid[l] = 1'b0;
             credit_delay_class[l] = '0;
@@ -363,7 +366,12 @@ module toe_tb;
         if (credits[lane][c] <= 0)
             fail($sformatf("lane %0d class %0d egress without a credit", lane, c));
         credits[lane][c]--;
-        free_buffers[lane][c]++;
+
+        // Buffer freed after its return lag
+        if (return_lag > 1)
+            lagging_returns[lane][c].push_back(cycle_count + longint'($urandom_range(return_lag, 1)));
+        else
+            free_buffers[lane][c]++;
         if (d[31:16] != 16'(egress_sequence[s]))
             fail($sformatf("stream %0d egress sequence %0d, expected %0d", s, d[31:16], 16'(egress_sequence[s])));
         egress_sequence[s]++;
@@ -552,6 +560,15 @@ module toe_tb;
                 logic valid;
                 logic [1:0] c;
                 logic [1:0] chosen;
+
+                // Lagging returns that are due
+                for (int q = 0; q < 4; q++)
+                    for (int i = lagging_returns[l][q].size() - 1; i >= 0; i--)
+                        if (lagging_returns[l][q][i] <= cycle_count) begin
+                            lagging_returns[l][q].delete(i);
+                            free_buffers[l][q]++;
+                        end
+
                 ready = l == 0 ? eg0_crd_ready : eg1_crd_ready;
                 valid = 1'b0;
                 chosen = 2'($urandom);
@@ -1420,6 +1437,64 @@ module toe_tb;
         end
     endtask
 
+    // Window rates against the stated throughput
+    task automatic check_rate(int from, int length, int expected, string what);
+        open_window(from, from + length);
+        wait_cycles(from + length);
+        $display("%s: %0d in and %0d out per 1000 cycles", what, rate(window_accepted), rate(window_sent));
+        if (rate(window_accepted) < expected - 4 || rate(window_sent) < expected - 4)
+            fail($sformatf("%s: %0d in and %0d out per 1000 cycles, expected %0d within 4", what,
+                           rate(window_accepted), rate(window_sent), expected));
+    endtask
+
+    // Throughput after a short credit stall
+    task automatic run_credit_stall();
+        // 64 buffers, each returned 1 to 4 cycles after its descriptor left
+        set_buffer_limit(64);
+        return_lag = 4;
+        wait_credits_settled();
+
+        // Both lanes over the slices in turn, lane 1 two slices ahead
+        for (int i = 0; i < 1800; i++) begin
+            send_desc(make_desc({1'b0, 5'(i / 4 % 31), 2'(i)}, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc({1'b1, 5'(i / 4 % 31), 2'(i + 2)}, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+        end
+        check_rate(300, 500, 2000, "spread traffic before the credit stall");
+
+        // Every return held for 50 cycles
+        for (int l = 0; l < 2; l++)
+            for (int c = 0; c < 4; c++)
+                withhold[l][c] = 1'b1;
+        wait_cycles(50);
+        for (int l = 0; l < 2; l++)
+            for (int c = 0; c < 4; c++)
+                withhold[l][c] = 1'b0;
+        check_rate(300, 500, 2000, "spread traffic after the credit stall");
+
+        // Feed stopped once measured
+        send_queue[0].delete();
+        send_queue[1].delete();
+        wait_drained(3000, "spread traffic after the credit stall");
+
+        // One slice fed one a cycle behind 16 descriptors that wait for late credits
+        drain_credits(0, 0, 0);
+        for (int i = 0; i < 16; i++)
+            send_desc(make_desc({1'b0, 5'(i), 2'd0}, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+        wait_drained_ingress(0, 100);
+        wait_cycles(20);
+        for (int i = 0; i < 900; i++)
+            send_desc(make_desc({1'b0, 5'(i % 32), 2'd0}, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+        withhold[0][0] = 1'b0;
+        check_rate(300, 500, 1000, "one slice after a backlog of 16");
+
+        send_queue[0].delete();
+        wait_drained(3000, "one slice after a backlog");
+
+        return_lag = 1;
+        set_buffer_limit(16);
+        wait_credits_settled();
+    endtask
+
     task automatic run_chain();
         logic [7:0] spill_streams[8] = '{8'd4, 8'd133, 8'd228, 8'd101, 8'd166, 8'd9, 8'd63, 8'd17};
         // Single busy slice, issuing one per cycle
@@ -1770,8 +1845,8 @@ module toe_tb;
             end
     endfunction
 
-    // Wait at least count cycles, then until nothing has been accepted or has left for 32 cycles. The top
-    // hands late credits to a slice several cycles apart, so a queue whose credits were just released may
+    // Wait at least count cycles, then until nothing has been accepted or has left for 32 cycles. Late
+    // credits go round the slices' want and grant loop, so a queue whose credits were just released may
     // still be moving well after the fabric has returned them.
     task automatic wait_settled(int count, string what);
         wait_cycles(count);
@@ -2486,6 +2561,7 @@ module toe_tb;
             for (int c = 0; c < 4; c++)
                 withhold[l][c] = 1'b0;
         buffer_limit = 16;
+        return_lag = 1;
         errors = 0;
         order_count = 0;
         cycle_count = 0;
@@ -2528,8 +2604,10 @@ module toe_tb;
             run_fences();
         else if (test == "config")
             run_config();
-        else if (test == "credits")
+        else if (test == "credits") begin
             run_credits();
+            run_credit_stall();
+        end
         else if (test == "chain")
             run_chain();
         else if (test == "latency")
