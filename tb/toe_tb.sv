@@ -1133,6 +1133,8 @@ module toe_tb;
         run_pending_fences();
         run_reused_fence_slots();
         run_answers_beside_fences();
+        watchdog_extension = 10000;
+        run_packet_fences();
     endtask
 
     // A fence slot freed and taken again. Descriptor E waits for its credit behind fence F of its stream, F
@@ -2232,6 +2234,106 @@ module toe_tb;
         end
     endtask
 
+    // Fences beside lane 1 packets
+    task automatic run_packet_fences();
+        logic [63:0] held;
+
+        // Lane 1 descriptor held at I2 by a full queue, packet behind it
+        drain_credits(0, 1, 0);
+        drain_credits(1, 1, 0);
+        for (int i = 0; i < 128; i++)
+            send_desc(make_desc({1'b0, 5'(i % 32), 2'd2}, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
+        wait_drained_ingress(0, 300);
+        wait_cycles(10);
+        held = make_desc(8'd210, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0);
+        send_desc(held);
+        wait_drained_ingress(1, 100);
+        wait_cycles(10);
+        send_desc(make_desc(8'd1, 2'd0, 1'b0, 1'b0, 1'b1, 16'd0));
+        tick();
+        send_config(4'd1, 8'd1, '0, 8'd0, 2'd0);
+        wait_cycles(20);
+        withhold[0][1] = 1'b0;
+        for (int n = 0; n < 1500 && lane_load(0, 2'd1) != 0; n++)
+            tick();
+        if (lane_load(0, 2'd1) != 0)
+            fail("full queue did not drain in 1500 cycles");
+        wait_cycles(40);
+        if (!still_pending(held))
+            fail($sformatf("test setup: %h left without its credit", held));
+        withhold[1][1] = 1'b0;
+        wait_drained(300, "fence beside a packet behind a full queue");
+
+        // Ninth lane 0 fence at I3, then a lane 1 fence, a packet and a lane 0 fence
+        drain_credits(0, 3, 0);
+        for (int i = 0; i < 9; i++)
+            send_desc(make_desc({1'b0, 5'(4 + i), 2'(i)}, 2'd3, 1'b0, 1'b0, 1'b1, 16'd0));
+        wait_drained_ingress(0, 100);
+        wait_cycles(10);
+        send_desc(make_desc(8'd150, 2'd0, 1'b0, 1'b0, 1'b1, 16'd0));
+        tick();
+        send_config(4'd1, 8'd150, '0, 8'd0, 2'd0);
+        send_desc(make_desc(8'd13, 2'd0, 1'b0, 1'b0, 1'b1, 16'd0));
+        wait_cycles(20);
+        withhold[0][3] = 1'b0;
+        wait_drained(400, "lane 1 fence beside a packet");
+        wait_credits_settled();
+
+        // Fences on both lanes around a packet in an idle engine
+        for (int offset = 0; offset < 6; offset++) begin
+            send_desc(make_desc(8'd16, 2'(offset), 1'b0, 1'b0, 1'b1, 16'd0));
+            send_desc(make_desc(8'd145, 2'(offset + 1), 1'b0, 1'b0, 1'b1, 16'd0));
+            send_config(4'(offset % 2), 8'd145, current_rule(8'd145), 8'd0, 2'd0);
+            wait_cycles(offset);
+            send_desc(make_desc(8'd20, 2'(offset + 2), 1'b0, 1'b0, 1'b1, 16'd0));
+            wait_drained(100, $sformatf("fence %0d cycles after a packet", offset));
+        end
+
+        // Random packets near fences, scarce credits and slow returns
+        for (int trial = 0; trial < 120; trial++) begin
+            int leading;
+            int first;
+            int second;
+            logic [7:0] stream;
+            leading = $urandom % 3;
+            first = $urandom % 7;
+            second = first + $urandom % 4;
+            set_buffer_limit(1 + $urandom % 3);
+            for (int i = 0; i < leading; i++)
+                send_desc(make_desc({1'b1, 7'($urandom % 64)}, 2'($urandom), 1'b0, 1'b0, 1'($urandom), 16'd0));
+            stream = {1'($urandom), 7'($urandom % 64)};
+            send_config(4'($urandom % 2), stream, current_rule(stream), 8'd0, 2'd0);
+            if ($urandom % 2 == 0)
+                send_desc(make_desc({1'b0, 7'($urandom % 64)}, 2'($urandom), 1'b0, 1'b0, 1'($urandom), 16'd0));
+            for (int step = 0; step < second + 20; step++) begin
+                if (step == first) begin
+                    send_desc(make_desc({1'b0, 7'($urandom % 64)}, 2'($urandom), 1'b0, 1'b0, 1'b1, 16'd0));
+                    if ($urandom % 2 == 0)
+                        send_desc(make_desc({1'b1, 7'($urandom % 64)}, 2'($urandom), 1'b0, 1'b0, 1'($urandom),
+                                            16'd0));
+                end
+                if (step == second)
+                    send_desc(make_desc({1'b0, 7'($urandom % 64)}, 2'($urandom), 1'b0, 1'b0, 1'b1, 16'd0));
+
+                // About one return in four cycles per lane and class
+                for (int l = 0; l < 2; l++)
+                    for (int c = 0; c < 4; c++)
+                        withhold[l][c] = $urandom % 4 != 0;
+                tick();
+            end
+            for (int l = 0; l < 2; l++)
+                for (int c = 0; c < 4; c++)
+                    withhold[l][c] = 1'b0;
+            wait_drained(300, $sformatf("packet near fences, trial %0d", trial));
+
+            // A fence that never leaves holds lane 0 for good, so we stop at the first trial that fails
+            if (busy())
+                break;
+        end
+        set_buffer_limit(16);
+        wait_credits_settled();
+    endtask
+
     // A younger entry takes a window slot that was freed below an older entry of its stream. In every slice,
     // stream S holds an uncredited head X in class x, f entries of class c behind it, then stream T's entries of
     // class c behind T's uncredited head H in class h, then entry E of S in class c. Once H's credit comes back,
@@ -2644,8 +2746,8 @@ module toe_tb;
         $finish;
     end
 
-    // Watchdog. The last phases of the windows and cases runs go past the usual limit, so they extend it once
-    // they start, and the phases before them keep the usual one.
+    // Watchdog. The last phases of the fences, windows and cases runs go past the usual limit, so they extend
+    // it once they start, and the phases before them keep the usual one.
     initial begin
         #1;
         #(period_ns * (test == "chain" ? 100000.0 : 25000.0));
