@@ -282,8 +282,10 @@ been run against each row so far.
        at ``u_reset_sync`` is 14.6 ps short at sign-off. The flow's hold repair leaves removal alone, and the two
        fixed buffers of the edit after the tree were sized for top route 3.
      - moderate
-     - Buffers after the tree until removal has 40 ps at the fast corner (``flow/toe_top/edits.tcl``), chosen from
-       a trial whose routed removal came out 25 ps below its estimate. Recovery has over 400 ps to spare.
+     - Buffers after the tree until removal had 40 ps at the fast corner, chosen from a trial whose routed removal
+       came out 25 ps below its estimate. Recovery had over 400 ps to spare. The pin is now an asynchronous
+       input with a crossing entry, bounded by ``set_max_delay`` and with no removal check, so the flow no longer
+       adds these buffers (``flow/toe_top/reset_removal.tcl`` keeps the loop).
      - slack check of the next top sign-off, flat hold at FF
      - six buffers on placement wires (47.7 ps); at sign-off removal keeps 58.6 ps at SS, 42.4 ps at TT and
        33.4 ps at FF, and flat hold at FF passes at +7.6 ps (closure 2): closed

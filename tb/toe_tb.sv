@@ -1437,6 +1437,102 @@ module toe_tb;
             end
             wait_drained(400, "fence holding the only completion credit");
         end
+
+        run_late_grant_spill();
+    endtask
+
+    // Late credit taken in the cycle of a spill write of its row
+    task automatic run_late_grant_spill();
+        for (int trial = 0; trial < 11; trial++) begin
+            int lane;
+            logic [1:0] slice;
+            logic [1:0] classes[4];
+            logic [1:0] held_class;
+            logic [1:0] late_class;
+            logic [1:0] backlog_class;
+            int backlog;
+            int offset;
+            int errors_before;
+            logic [7:0] stream_t;
+            logic [7:0] stream_s;
+            logic [63:0] d;
+            string what;
+
+            // Lane 0 of slice 0 first, then random cases with one buffer per lane and class
+            if (trial == 0) begin
+                lane = 0;
+                slice = 2'd0;
+                classes = '{2'd2, 2'd1, 2'd0, 2'd3};
+                backlog = 8;
+                offset = 0;
+            end
+            else begin
+                if (trial == 1) begin
+                    set_buffer_limit(1);
+                    wait_credits_settled();
+                end
+                lane = int'($urandom % 2);
+                slice = 2'($urandom);
+                classes = '{2'd0, 2'd1, 2'd2, 2'd3};
+                classes.shuffle();
+                backlog = 7 + int'($urandom % 4);
+                offset = trial % 5 - 2;
+            end
+            held_class = classes[0];
+            late_class = classes[1];
+            backlog_class = classes[2];
+            stream_t = {lane[0], 5'($urandom % 16), slice};
+            stream_s = {lane[0], 5'(16 + $urandom % 15), slice};
+            what = $sformatf("late credit beside a spill write (lane %0d, slice %0d, classes %0d %0d %0d, offset %0d)",
+                             lane, slice, held_class, late_class, backlog_class, offset);
+
+            // One buffer of the held and the late class, both returns held
+            drain_credits(lane, held_class, 0);
+            drain_credits(lane, late_class, 0);
+            free_buffers[lane][held_class] -= buffer_limit - 1;
+            free_buffers[lane][late_class] -= buffer_limit - 1;
+            wait_credits_settled();
+
+            // T's late entry waits behind its held one, its backlog spills, and Y of S wants the late credit
+            send_desc(make_desc(stream_t, held_class, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(stream_t, late_class, 1'b0, 1'b0, 1'b0, 16'd0));
+            for (int i = 0; i < backlog; i++)
+                send_desc(make_desc(stream_t, backlog_class, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(stream_s, late_class, 1'b0, 1'b0, 1'b0, 16'd0));
+            wait_drained_ingress(lane, 100);
+            wait_cycles(20);
+
+            // At offset 0, D is offered in the cycle of the credit return. The credit then passes the top's
+            // return register, free count and grant register and the slice's port register, while D passes I1
+            // to I3 and the slice's input register, so D's spill write lands on the edge at which Y takes the
+            // credit.
+            d = make_desc(stream_s, backlog_class, 1'b0, 1'b0, 1'b0, 16'd0);
+            if (offset < 0) begin
+                send_desc(d);
+                wait_cycles(-offset);
+            end
+            withhold[lane][late_class] = 1'b0;
+            if (offset >= 0) begin
+                wait_cycles(offset);
+                send_desc(d);
+            end
+            wait_cycles(30);
+            withhold[lane][held_class] = 1'b0;
+            errors_before = errors;
+            wait_drained(600, what);
+
+            // Buffers back
+            free_buffers[lane][held_class] += buffer_limit - 1;
+            free_buffers[lane][late_class] += buffer_limit - 1;
+
+            // Stop after a random case that hangs, because its entry keeps the only credit of its class and the
+            // later cases would wait behind it
+            if (errors != errors_before && trial > 0)
+                break;
+            wait_drained(600, what);
+        end
+        set_buffer_limit(16);
+        wait_credits_settled();
     endtask
 
     // Window rates against the stated throughput
