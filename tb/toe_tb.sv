@@ -2571,6 +2571,78 @@ module toe_tb;
         wait_credits_settled();
     endtask
 
+    // Entry J must wait for an older entry S of its stream that is still on its way from the SRAM part of
+    // another queue to the read register. In slice 0, S is the second entry of queue 0 and is spilled in the
+    // cycle before the entry H in the read register moves to the window, so the register reloads a cycle
+    // late. Refills from queues 1, 2 and 3 then win the reload for four more cycles, and J comes in through
+    // queue 2 to the last slot of window 2 before S has reached the register. Every other entry is on lane 1,
+    // whose credits are held, so nothing else is ready. Stream Q's chain frees the window slots one a cycle
+    // once a single class 0 credit reaches its head. The credit is sent at twelve offsets around S, because
+    // the case needs S at the slice in the cycle in which Q's head takes it.
+    task automatic run_reload_gap();
+        logic [7:0] stream_q;
+        logic [7:0] stream_r;
+        logic [7:0] stream_u;
+        logic [1:0] chain[5];
+        stream_q = {1'b0, 5'd1, 2'd0};
+        stream_r = {1'b0, 5'd2, 2'd0};
+        stream_u = {1'b0, 5'd3, 2'd0};
+        chain = '{2'd0, 2'd1, 2'd2, 2'd2, 2'd3};
+        for (int l = 0; l < 2; l++)
+            for (int q = 0; q < 4; q++)
+                withhold[l][q] = 1'b0;
+        wait_credits_settled();
+        for (int k = 1; k < 9; k++)
+            send_config(4'd0, {1'b1, 5'(k), 2'd0}, 28'd0, 8'd0, 2'd0);
+        for (int k = 1; k < 4; k++)
+            send_config(4'd0, {1'b0, 5'(k), 2'd0}, 28'd0, 8'd0, 2'd0);
+        wait_drained(300, "reload gap rules");
+
+        for (int offset = 0; offset < 12; offset++) begin
+            for (int q = 0; q < 4; q++)
+                drain_credits(1, q, 0);
+            drain_credits(0, 0, 0);
+
+            // Uncredited lane 1 fillers, then Q's chain at the last slots
+            for (int q = 0; q < 4; q++)
+                for (int i = 0; i < (q == 2 ? 4 : 5); i++)
+                    send_desc(make_desc({1'b1, 5'(1 + q), 2'd0}, 2'(q), 1'b0, 1'b0, 1'b0, 16'd0));
+            wait_drained_ingress(1, 200);
+            wait_cycles(10);
+            foreach (chain[i])
+                send_desc(make_desc(stream_q, chain[i], 1'b0, 1'b0, 1'b0, 16'd0));
+            wait_drained_ingress(0, 200);
+            wait_cycles(10);
+
+            // Spilled entries A and H, and two each in queues 1 and 3
+            send_desc(make_desc({1'b1, 5'd5, 2'd0}, 2'd2, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc({1'b1, 5'd6, 2'd0}, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+            for (int i = 0; i < 2; i++) begin
+                send_desc(make_desc({1'b1, 5'd7, 2'd0}, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
+                send_desc(make_desc({1'b1, 5'd8, 2'd0}, 2'd3, 1'b0, 1'b0, 1'b0, 16'd0));
+            end
+            wait_drained_ingress(1, 200);
+            wait_cycles(20);
+
+            // S, J and T back to back, and one class 0 credit for Q's head
+            for (int n = 0; n < 16; n++) begin
+                if (n == 6) begin
+                    send_desc(make_desc(stream_r, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+                    send_desc(make_desc(stream_r, 2'd2, 1'b0, 1'b0, 1'b0, 16'd0));
+                    send_desc(make_desc(stream_u, 2'd2, 1'b0, 1'b0, 1'b0, 16'd0));
+                end
+                withhold[0][0] = n != offset;
+                tick();
+            end
+            wait_cycles(30);
+            for (int l = 0; l < 2; l++)
+                for (int q = 0; q < 4; q++)
+                    withhold[l][q] = 1'b0;
+            wait_drained(600, "reload gap");
+        end
+        wait_credits_settled();
+    endtask
+
     // Slot cases. Each case puts the entry under test at depths 0 to 5 of every window of slice 0, which is
     // every slot at the built depth of 6. Stream U's entries in class b wait behind U's uncredited head in
     // class d, so the next entry of class b lands at depth k. Eleven entries of stream T fill window x and
@@ -2817,6 +2889,7 @@ module toe_tb;
             watchdog_extension = 40000;
             run_freed_slots();
             run_deep_dependencies();
+            run_reload_gap();
         end
         else if (test == "cases") begin
             run_model_cases();
