@@ -2807,6 +2807,139 @@ module toe_tb;
         wait_credits_settled();
     endtask
 
+    // Spill write in the cycle of an insertion. Entry J of stream S in class b lands at depth k of slice 3's
+    // window b, and the next entry Z of S spills into class c, whose window is full and whose SRAM part is
+    // empty, in the cycle in which J is written into the window. The SRAM part of class x holds an older
+    // entry of another stream. J holds its credit and has nothing older in its stream, so it must leave while
+    // classes x, c and d are starved.
+    task automatic run_spill_at_insertion();
+        logic [7:0] stream_o;
+        logic [7:0] stream_f;
+        logic [7:0] stream_u;
+        logic [7:0] stream_s;
+        stream_o = {1'b0, 5'd8, 2'd3};
+        stream_f = {1'b0, 5'd9, 2'd3};
+        stream_u = {1'b0, 5'd10, 2'd3};
+        stream_s = {1'b0, 5'd11, 2'd3};
+        send_config(4'd0, stream_o, 28'd0, 8'd0, 2'd0);
+        send_config(4'd0, stream_f, 28'd0, 8'd0, 2'd0);
+        send_config(4'd0, stream_u, 28'd0, 8'd0, 2'd0);
+        send_config(4'd0, stream_s, 28'd0, 8'd0, 2'd0);
+        wait_drained(200, "insertion spill rules");
+        for (int round = 0; round < 24; round++) begin
+            logic [1:0] b;
+            logic [1:0] x;
+            logic [1:0] c;
+            logic [1:0] d;
+            int depth;
+            logic [63:0] entry_j;
+            b = 2'(round / 6);
+            x = b + 2'd3;
+            c = b + 2'd1;
+            d = b + 2'd2;
+            depth = round % 6;
+            withhold[0][b] = 1'b0;
+            drain_credits(0, x, 0);
+            drain_credits(0, c, 0);
+            drain_credits(0, d, 0);
+
+            for (int i = 0; i < 7; i++)
+                send_desc(make_desc(stream_o, x, 1'b0, 1'b0, 1'b0, 16'd0));
+            for (int i = 0; i < 6; i++)
+                send_desc(make_desc(stream_f, c, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(stream_u, d, 1'b0, 1'b0, 1'b0, 16'd0));
+            for (int i = 0; i < depth; i++)
+                send_desc(make_desc(stream_u, b, 1'b0, 1'b0, 1'b0, 16'd0));
+            entry_j = make_desc(stream_s, b, 1'b0, 1'b0, 1'b0, 16'd1);
+            send_desc(entry_j);
+            send_desc(make_desc(stream_s, c, 1'b0, 1'b0, 1'b0, 16'd1));
+            wait_drained_ingress(0, 200);
+            wait_settled(30, "spill at insertion");
+            if (still_pending(entry_j))
+                fail($sformatf("spill at insertion, class %0d depth %0d: %h still waiting behind class %0d", b, depth,
+                               entry_j, x));
+
+            release_credits(0, x, 7);
+            release_credits(0, c, 7);
+            release_credits(0, d, 1);
+            wait_drained(400, "spill at insertion");
+        end
+        for (int q = 0; q < 4; q++)
+            withhold[0][q] = 1'b0;
+        wait_credits_settled();
+    endtask
+
+    // Spill write in the cycle of a reload from the SRAM output. One queue holds a full window, its oldest
+    // spilled entry in the read register and the next in the SRAM output, with its class starved. One credit
+    // lets the oldest window entry go, so the read register refills the window and reloads from the SRAM
+    // output. A lane 1 descriptor D of that class and slice arrives at a sweep of offsets around that cycle
+    // and must leave. The classes take slices 3, 0, 1 and 2 in turn.
+    task automatic run_spill_at_reload();
+        for (int round = 0; round < 32; round++) begin
+            logic [1:0] desc_class;
+            logic [1:0] slice;
+            int offset;
+            int returned;
+            desc_class = 2'(round / 8);
+            slice = 2'd3 + desc_class;
+            offset = round % 8;
+            drain_credits(0, desc_class, 0);
+
+            for (int i = 0; i < 8; i++)
+                send_desc(make_desc({1'b0, 5'd12, slice}, desc_class, 1'b0, 1'b0, 1'b0, 16'd0));
+            wait_drained_ingress(0, 100);
+            wait_cycles(20);
+
+            // D is accepted from two cycles before the credit to five after it. The fabric has nothing else
+            // to return on lane 0, so the one cycle without the hold returns exactly one credit.
+            returned = free_buffers[0][desc_class];
+            for (int n = 0; n < 8; n++) begin
+                if (n == offset)
+                    send_desc(make_desc({1'b1, 5'd12, slice}, desc_class, 1'b0, 1'b0, 1'b0, 16'd2));
+                withhold[0][desc_class] = n != 2;
+                tick();
+            end
+            if (returned - free_buffers[0][desc_class] != 1)
+                fail($sformatf("test setup: %0d class %0d credits returned at the reload, wanted 1",
+                               returned - free_buffers[0][desc_class], desc_class));
+            wait_cycles(20);
+            release_credits(0, desc_class, 7);
+            wait_drained(300, "spill at reload");
+            if (round % 8 == 7)
+                withhold[0][desc_class] = 1'b0;
+        end
+        wait_credits_settled();
+    endtask
+
+    // Answers that leave while a fence waits in the merge. The four lane 0 staging FIFOs fill with a backlog,
+    // a lane 0 fence enters its FIFO behind it with the response path empty, and a rule read is answered
+    // while the fence still waits. Eight rounds give the fence every slot of the merge's ring.
+    task automatic run_answer_after_fence();
+        for (int k = 0; k < 4; k++)
+            send_config(4'd0, {1'b0, 5'd16, 2'(k)}, 28'd0, 8'd0, 2'd0);
+        wait_drained(200, "answer fence rules");
+        drain_credits(0, 0, 0);
+        for (int round = 0; round < 8; round++) begin
+            for (int k = 0; k < 4; k++) begin
+                send_desc(make_desc({1'b0, 5'd16, 2'(k)}, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+                for (int i = 0; i < 10; i++)
+                    send_desc(make_desc({1'b0, 5'd16, 2'(k)}, 2'(1 + i % 3), 1'b0, 1'b0, 1'b0, 16'd0));
+            end
+            wait_drained_ingress(0, 200);
+            wait_cycles(20);
+            release_credits(0, 0, 4);
+            send_desc(make_desc({1'b0, 5'd17, 2'd3}, 2'd1, 1'b0, 1'b0, 1'b1, 16'd0));
+
+            // The fence waits in the merge for about 12 cycles behind the backlog. The rule read is sent so
+            // that its answer leaves in the middle of that wait.
+            wait_cycles(27);
+            send_config(4'd1, 8'(130 + round), '0, 8'd0, 2'd0);
+            wait_drained(400, "answer after a fence");
+        end
+        withhold[0][0] = 1'b0;
+        wait_credits_settled();
+    endtask
+
     initial begin
         period_ns = 1.176;
         test = "workload";
@@ -2899,6 +3032,9 @@ module toe_tb;
             run_last_source();
             watchdog_extension = 50000;
             run_slot_cases();
+            run_spill_at_insertion();
+            run_spill_at_reload();
+            run_answer_after_fence();
         end
         else if (test == "idle")
             wait_cycles(2000);
