@@ -65,8 +65,11 @@ FLOW_DONT_USE += *_ASAP7_75t_SL
 endif
 # ORFS runs serially and stops at its first error, also under make ci's -k -j: its
 # floorplan SDC is a side product that a parallel make asks for too early.
+# A level's thread count may be pinned apart (FLOW_CORES_toe_top=12); results repeat at a fixed count.
+FLOW_CORES_toe_slice ?= $(FLOW_CORES)
+FLOW_CORES_toe_top ?= $(FLOW_CORES)
 orfs = $(MAKE) -j1 -S -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' TOE_GRADE=$(GRADE) \
+	WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) NUM_CORES=$(FLOW_CORES_$(1)) DONT_USE_CELLS='$(FLOW_DONT_USE)' TOE_GRADE=$(GRADE) \
 	SLICE_VIEWS=$(CURDIR)/$(FLOW_BUILD)/toe_slice/abstract
 
 FLOW_STAGES := synth floorplan global-place place cts route gds

@@ -854,10 +854,12 @@ workload   each lane's streams spread evenly over the slices, no rule blocks, pr
 random     uniformly random slices, throughput printed for information only
 rules      rows written and read back, ro and ido overrides with scarce credits, rows rewritten in traffic
 fences     idle slices, a backlog on the other lane, more than eight fences, two fences back to back,
-           a fence deep in a spilled queue, random fences in mixed traffic
+           a fence deep in a spilled queue, random fences in mixed traffic, fences beside lane 1 packets
+           (a descriptor held in I2, a ninth fence at I3, an idle engine, random trials)
 config     every slice asleep, reads and writes, bad packets, swaps with and without racing traffic,
            refused swaps
-credits    one, two and four buffers per class, an answer and a fence sharing one lane 1 credit
+credits    one, two and four buffers per class, an answer and a fence sharing one lane 1 credit, a late
+           credit taken as its row spills, throughput after a credit stall and after a late-credit backlog
 chain      one busy slice issuing every cycle, a chain of twelve dependent entries behind a fence
 latency    first descriptor to each sleeping slice, fences and single free credits in an idle engine
 reset      reset in mid-traffic and during a swap, fewer buffers after reset, first access after reset,
