@@ -85,6 +85,84 @@ proc eco_round {round route_args} {
   return 1
 }
 
+# Input buffers at their pins
+# Placement pulls an input port's buffer to its loads, so a port whose loads sit
+# across the block drives the whole wire through the port's own driver. In
+# repairs 1 the epoch links' buffers stood 73 um from their east pins, and the
+# port wire of eph_in[3] alone took 46 ps of the link gate's enable path, 9.9 ps
+# short at sign-off, which no sizing in the rounds above repaired. Each buffer
+# goes to the core edge beside its pin at the size of the strongest of them,
+# then the placement is legalised and the moved nets are routed again.
+proc eco_port_buffers {route_args patterns} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  set moved 0
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![llength [lmap pattern $patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+      continue
+    }
+    set loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $loads]} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+      utl::error FLW 9231 "Port $name drives [llength $loads] pins, expected its input buffer alone."
+    }
+    # The buffer now drives the wire that the port drove, so it takes the size of the strongest one there.
+    replace_cell [$buffer getName] BUFx12f_ASAP7_75t_L
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $height / 2}]
+    set x [tcl::mathfunc::max [$core xMin] [tcl::mathfunc::min $x [expr {[$core xMax] - $width}]]]
+    set y [tcl::mathfunc::max [$core yMin] [tcl::mathfunc::min $y [expr {[$core yMax] - $height}]]]
+    $buffer setLocation $x $y
+    dict set buffers [$buffer getName] 1
+    incr moved
+  }
+
+  # Every other cell stays where it is: a neighbour that the legaliser moved
+  # lost its pin access in the router (DRT-1231 on a flop's SI pin).
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $buffers [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set nets [eco_moved_nets $before]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  puts "Port buffers: $moved moved to their pins, [llength $nets] nets routed again"
+  detailed_route {*}$route_args
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_2_route_ports.spef
+  write_spef $spef
+  read_spef $spef
+  puts [format "Port buffers: setup %.2f ps, hold %.2f ps on extracted wires" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
 # Up to three rounds, each on the wires that the one before routed. In slice r8
 # two rounds left one endpoint 2.5 ps short (slice sign-off 3).
 proc eco_rounds {route_args} {
