@@ -152,15 +152,10 @@ proc eco_port_buffers {route_args patterns} {
   }
   global_route -end_incremental
   puts "Port buffers: $moved moved to their pins, [llength $nets] nets routed again"
+  # No extraction after this route: it drops the router's patches, and a route
+  # in a session of its own on the database that it left crashed the router
+  # (checkConnectivity on scan_out[0]). Sign-off judges the result.
   detailed_route {*}$route_args
-
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_2_route_ports.spef
-  write_spef $spef
-  read_spef $spef
-  puts [format "Port buffers: setup %.2f ps, hold %.2f ps on extracted wires" \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 
 # Up to three rounds, each on the wires that the one before routed. In slice r8
