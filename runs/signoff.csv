@@ -4,18 +4,18 @@ toe_slice,bench_ingress_x1000,2000
 toe_slice,bench_random_egress_x1000,1997
 toe_slice,bench_random_ingress_x1000,2000
 toe_slice,bench_single_slice_x1000,1000
-toe_slice,cell_area_um2,4743.94
-toe_slice,core_area_um2,11425.9
-toe_slice,die_area_um2,11893.7
+toe_slice,cell_area_um2,4704.16
+toe_slice,core_area_um2,11368.1
+toe_slice,die_area_um2,11834.7
 toe_slice,excepted_endpoints,0
 toe_slice,exceptions,4
-toe_slice,hold_slack_ns,0.007014
+toe_slice,hold_slack_ns,0.007489
 toe_slice,period_ns,1.176
-toe_slice,power_mw,37.5356
-toe_slice,setup_slack_ns,0.013522
-toe_slice,synth_cells,32452
+toe_slice,power_mw,37.4677
+toe_slice,setup_slack_ns,0.003223
+toe_slice,synth_cells,32335
 toe_slice,timed_endpoints,19400
-toe_slice,wire_length_um,251571
+toe_slice,wire_length_um,254009
 toe_slice_950,bench_egress_x1000,2000
 toe_slice_950,bench_ingress_x1000,2000
 toe_slice_950,bench_random_egress_x1000,1997
