@@ -38,18 +38,19 @@ toe_top,bench_ingress_x1000,2000
 toe_top,bench_random_egress_x1000,1997
 toe_top,bench_random_ingress_x1000,2000
 toe_top,bench_single_slice_x1000,1000
-toe_top,cell_area_um2,4996.54
-toe_top,core_area_um2,61292.9
-toe_top,die_area_um2,62392.5
-toe_top,excepted_endpoints,0
-toe_top,exceptions,4
-toe_top,hold_slack_ns,0.007612
+toe_top,cell_area_um2,5088.48
+toe_top,core_area_um2,61190.9
+toe_top,die_area_um2,62289.9
+toe_top,excepted_endpoints,1364
+toe_top,exceptions,8
+toe_top,hold_slack_ns,0.005799
+toe_top,max_delays_ns,6.1468
 toe_top,period_ns,1.176
-toe_top,power_mw,190.659
-toe_top,setup_slack_ns,0.039074
-toe_top,synth_cells,34398
-toe_top,timed_endpoints,24778
-toe_top,wire_length_um,266701
+toe_top,power_mw,190.398
+toe_top,setup_slack_ns,0.028377
+toe_top,synth_cells,35539
+toe_top,timed_endpoints,24383
+toe_top,wire_length_um,270656
 toe_top_950,bench_egress_x1000,2000
 toe_top_950,bench_ingress_x1000,2000
 toe_top_950,bench_random_egress_x1000,1997
