@@ -43,7 +43,7 @@ module toe_credit (
     logic [7:0][1:0]       pointer;
 
     logic [7:0]            available_flat;
-    logic [7:0][3:0]       grant_now;
+    logic [3:0]            grant_now [8];
     logic [7:0][2:0]       grant_count;
     logic [7:0][1:0]       last_chosen;
     logic                  answer_now;
@@ -113,13 +113,17 @@ module toe_credit (
     always_comb begin
         logic [1:0] slice;
         logic [2:0] budget;
+        logic [7:0] free_now;
+        logic [9:0] waiting_now;
         for (int queue = 0; queue < 8; queue++) begin
+            free_now = free_credits[queue];
+            waiting_now = waiting[queue];
             budget = 3'd4;
-            if (free_credits[queue] < 8'd4) begin
-                budget = free_credits[queue][2:0];
+            if (free_now < 8'd4) begin
+                budget = free_now[2:0];
             end
-            if (waiting[queue] < {7'd0, budget}) begin
-                budget = waiting[queue][2:0];
+            if (waiting_now < {7'd0, budget}) begin
+                budget = waiting_now[2:0];
             end
             grant_now[queue] = 4'd0;
             grant_count[queue] = 3'd0;
