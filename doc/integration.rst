@@ -6,6 +6,12 @@ with its four ``toe_slice`` partitions already merged into its layout, so the ch
 port with one clock, one reset and its own scan chains. The figures below come from the runs named beside
 them in ``runs/``, those of the closure layouts in build/r10 (``closure 2``) unless another run is named. Every timing figure rests on the SRAMs' typical-only views and is an estimate.
 
+The engine of ``repairs 1`` replaces release 1.0's at 850 MHz. Its RTL mends three faults of ordering,
+credits and throughput, its outline is 210.688 x 295.650 um, 0.54 um narrower and 0.27 um taller than 1.0's,
+and its pins follow its own placement. Its LEF has not been compared with 1.0's, whose build is no longer on
+this machine, so the controller's floorplan and routes to the engine must be taken from the new views.
+The sections below give closure 2's figures where they do not name ``repairs 1``.
+
 Grades
 ------
 
@@ -48,7 +54,7 @@ integration yet. What that try's views show against release 1.0's (``scripts/lef
 Outline and placement
 ---------------------
 
-The engine is a rectangle of 211.228 x 295.380 um (62,393 um2, 1.398:1) with the slices in a 2x2 grid and
+The engine is a rectangle of 210.688 x 295.650 um (62,290 um2, 1.403:1, ``repairs 1``) with the slices in a 2x2 grid and
 the top's logic in the central cross. The engine is built and timed in R0. ASAP7 allows no SRAM turned by 90 degrees, so R90 and
 R270 are excluded, and a mirrored placement has not been checked against the controller's floorplan, which
 expects ingress on the west edge and egress on the east edge. The core stands 1.08 um inside the die
@@ -173,7 +179,8 @@ a level hold the same extraction under three names.
 Open items
 ----------
 
-Both levels give SIGNOFF PASS on the layouts of ``closure 2``, and again at the release bars in ``release 1.0``,
-which rebuilt the same layouts byte for byte from a clean checkout. ``signoff/pending`` is empty. The SRAM
+Both levels give SIGNOFF PASS with the release bars on the layouts of ``repairs 1``, which replace those of
+release 1.0 (``closure 2``). ``signoff/pending`` is empty. ``make handoff`` on that build wrote its 22
+views with a ``MANIFEST`` that reads PASS for both levels. The SRAM
 timing and power in every view rest on the SRAMs' typical-only views and are estimates. A mirrored
 placement of the engine has not been checked against the controller's floorplan.

@@ -462,9 +462,10 @@ Floorplan
 
 The four slices sit in a 2x2 grid, and the top's logic and SRAMs sit in the central cross. The cross is a
 horizontal band between the slice rows and a plain 7 um channel between the slice columns. Ingress is on the
-west edge with the context SRAMs, and egress on the east edge with the egress SRAMs. As built in closure 2,
-and rebuilt unchanged by release 1.0, the engine's die is 211.228 x 295.380 um (62,393 um2, 1.398:1), each
-slice is 101.034 x 117.720 um (11,894 um2) and the band is 57.78 um tall.
+west edge with the context SRAMs, and egress on the east edge with the egress SRAMs. As built in repairs 1,
+the engine's die is 210.688 x 295.650 um (62,290 um2, 1.403:1), each slice is 100.764 x 117.450 um
+(11,835 um2) and the band is 58.59 um tall. Release 1.0 (closure 2) was 211.228 x 295.380 um with slices of
+101.034 x 117.720 um, from a slice netlist with more cell area.
 
 ::
 
@@ -517,7 +518,9 @@ The slice's settings hold c = 7 um and b = 58.05 um, the band that the top's siz
 Then 2.8 w^2 - 45.66 w - 22,844.8 = 0, so w = 98.85 um and h = 115.56 um. The size step takes the nearest
 whole row for the height (428 rows, 115.560 um) and the smallest width in whole sites that then holds A
 (1,831 sites, 98.874 um). In closure 2 this gave a core of 98.874 x 115.560 um (11,425.9 um2) and a die of
-101.034 x 117.720 um, and the slice started at 53.977% by the utilization script. In closure 1 the height
+101.034 x 117.720 um, and the slice started at 53.977% by the utilization script. The repaired RTL of repairs
+1 has 4,466.5 um2 of slice cells, which gave 427 rows and 1,826 sites, a core of 98.604 x 115.290 um and a
+die of 100.764 x 117.450 um. In closure 1 the height
 was instead the nearest row to a fixed aspect of 1.173. The slice came out one row taller than the
 equation gives (115.83 um), the band took a row more as well, and the die read 1.406:1.
 
@@ -557,7 +560,8 @@ west end and the two egress SRAMs at the east end. The top's size step grows the
 its free area holds the top's cells at 55% (8,754.2 um2). In closure 2 that took 214 rows, a band of
 57.78 um with 8,783.1 um2 free, so the top's cell area, not the SRAM height, sets the band. The die is then
 2 x 117.720 + 57.78 + 2 x 1.08 = 295.380 um tall, 62,393 um2 at 1.398:1, and the top started at 54.908% by
-the utilization script.
+the utilization script. In repairs 1 the band took 217 rows (58.59 um, 8,923.0 um2 free), and the die is
+2 x 100.764 + 7 + 2 x 1.08 = 210.688 um wide and 2 x 117.450 + 58.59 + 2 x 1.08 = 295.650 um tall.
 
 The band is one row shorter than the 58.05 um that the slice's shape assumed. We put this down to the
 slices of closure 2, which are wider than those of closure 1 and so lengthen the band's rows, though no run
@@ -874,18 +878,21 @@ Mutants
 ~~~~~~~
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic at each level.
-On the RTL of commit ``8e83071`` (``signoff run --only lock,design,mutants``, 2 threads for the slice and 4
-for the top) the slice benches catch 29 of 30 and 20 of 20, and the top bench 27 of 30 and 19 of 20. We
-went through each survivor.
+In the record runs of ``repairs 1`` the slice benches catch 29 of 30 and 20 of 20, and the top bench 29 of 30
+and 19 of 20. We went through each survivor of that draw and of the earlier ones.
 
 ==========  =========================================================  ===============================================
 mutant      change                                                     answer
 ==========  =========================================================  ===============================================
 slice 5     ``!rst_n`` stuck at 0 in ``port_busy`` of the rule table   equivalent, see below
+slice 106   the reload term of readiness stuck at 0 in slot 17         caught: the windows run's five-cycle reload gap
 top 8       late-grant pointer resets to slice 2, not slice 0          caught: the reset run's late-credit turn after reset
 top 12      first synchroniser flop stuck at 1                         caught: readies checked at exactly edge 133
 top 17      ``!rst_n`` stuck at 0 in the band gate's enable            equivalent, see below
-top 106     ``!rst_n`` stuck at 0 in the ingress gate's enable         equivalent, see below
+top 21      a spilled-row bit taken for the wrong class at insertion   caught: the cases run's spill at insertion
+top 96      a merge slot's answer count never counts down              caught: the cases run's answer after a fence
+top 104     a spill write taken as a bypass as the register reloads    caught: the cases run's spill at reload
+top 105     ``!rst_n`` stuck at 0 in the ingress gate's enable         equivalent, see below
 ==========  =========================================================  ===============================================
 
 The slice's ``port_busy`` holds off the direct path and the refills. Without its reset term it is low only in
@@ -904,13 +911,10 @@ first edge the region is idle, since its work signal is low, so its valid bits a
 outputs are the same. Neither argument was run through a proof tool; the sign-off's own proof left both
 undecided.
 
-The two caught ones were survivors at first. The bench then learned the exact edge at which the readies rise
-after a reset (Kastelruth-TOE interface, Reset) and the order of late credits after reset (Credits above),
-and the top's check went to 29 of 30 and 19 of 20 (``signoff run --only lock,design,bench,coverage,mutants``
-on the bench of this change, 4 threads, 700 s for the mutants). Mutant 12 fails with "ready 1111 at edge 132
-after reset, expected low until edge 133" and mutant 8 with "lane 1 class 1 late credit 0: slice 0 still
-waits". With this bench the gate-level runs pass on the synthesized and final netlists of ``closure 2`` (``signoff run
---only lock,design,gatesim``, 24 of 24).
+Each caught mutant was a survivor of some draw until the test named in the table was added. Mutant 12 fails
+with "ready 1111 at edge 132 after reset, expected low until edge 133", mutant 8 with "lane 1 class 1 late
+credit 0: slice 0 still waits", slice 106 with a stream-order failure ("left before older"), top 21 with
+"spill at insertion ... still waiting behind class 0", and tops 96 and 104 with traffic that does not drain.
 
 Timing across the taps
 ----------------------
@@ -945,7 +949,8 @@ The 950 MHz grade
 -----------------
 
 The 950 MHz grade runs ``core_clk`` at 1.052 ns (950.6 MHz) at SS and keeps every other target, the RTL,
-the netlists and the testbench of release 1.0. It is a drop-in for 1.0: the outline to the site (slice
+the netlists and the testbench of release 1.0. Its figures here were measured at commit ``dcddbcc``, before
+the RTL repairs of repairs 1, which the grade has not been built on. It is a drop-in for 1.0: the outline to the site (slice
 101.034 x 117.720 um, engine 211.228 x 295.380 um), the pin sides and layers and the bump array are the
 same, so the controller can place either grade in the same floorplan. ``make GRADE=950`` builds it from the
 same scripts into ``build/flow950``, with the sign-off configurations ``toe_slice_950`` and

@@ -45,4 +45,7 @@ release 1.0, scripts    flat timing  +13.5  --       +7.6   --        --      --
 950: 1.1 try 1, slice   sign-off     +12.8  0        +13.2  0         0       4,950     `release 1.1 try 1 <release-1.1-try-1.rst>`__
 950: 1.1 try 1, top     sign-off     +13.8  0        +6.1   0         0       5,333     `release 1.1 try 1 <release-1.1-try-1.rst>`__
 950: 1.1 try 1, flat    flat timing  +12.8  --       +7.4   --        --      --        `release 1.1 try 1 <release-1.1-try-1.rst>`__
+repairs 1, slice        sign-off     +3.2   0        +7.5   0         0       4,704     `repairs 1 <repairs-1.rst>`_
+repairs 1, top          sign-off     +28.4  0        +5.8   0         0       5,089     `repairs 1 <repairs-1.rst>`__
+repairs 1, scripts      flat timing  +10.5  --       +5.8   --        --      --        `repairs 1 <repairs-1.rst>`__
 ======================  ===========  =====  =======  =====  ========  ======  ========  =======================================================================
