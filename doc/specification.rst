@@ -98,7 +98,11 @@ Steering
 
 Each slice has a four-deep steering FIFO in the top, written by both lanes and bypassed when empty. Two
 lanes that pick the same slice in one cycle therefore both move on, lane 0's descriptor first, and the FIFO
-drains one descriptor a cycle into the slice.
+drains one descriptor a cycle into the slice. Where only one of the two fits, because the FIFO has one place
+left or the shared class has one free queue entry, lane 0's descriptor goes, and lane 1 takes the turn: in
+the next cycle in which again only one fits, lane 1's descriptor goes and lane 0's waits. A full FIFO or
+queue frees one place a cycle, so the two lanes then share the slice's one descriptor a cycle, and neither
+waits without bound while the other is served.
 
 The top keeps, per slice and class, the exact number of free entries in the slice's queue (128 after reset),
 counting down at steering and up at every issue. A descriptor is steered only when its class has a free
@@ -124,14 +128,17 @@ served at up to one a cycle per slice and four a cycle per lane and class. When 
 comes back, a waiting late grant takes it first, then the decoder's answer, then steering. The slice gives
 a late credit to its oldest entry of that lane and class that waits for one, or hands it back on
 ``crd_back``. The top sees a slice's want drop four edges after the grant that served its last waiting
-entry, so that slice may draw up to three more credits, which come back on ``crd_back``. A fence takes no
-late credit before it is released.
+entry, so that slice may draw up to three more credits, which come back on ``crd_back``. The top counts a
+late credit off its waiting count at the grant and counts one that comes back on again four edges later, so
+for the four cycles after each late grant of a lane and class steering gives no credit of that lane and
+class. A fence takes no late credit before it is released.
 
 A credit is therefore held only by an entry that is older than every uncredited entry of its lane and class,
 or by an entry that is ready, which nothing younger can hold back (Matrix, wakeup and select), so credits cannot
-deadlock. A late credit that the waiting count misses is one on its way back on ``crd_back``. After a
-shortage, four busy slices drain their waiting descriptors faster than a lane can steer new ones, so the
-waiting count returns to zero and steering takes credits again. The want and grant loop takes several
+deadlock. Outside those four cycles the waiting count is exact, so a descriptor that takes a credit at
+steering is younger than every descriptor of its lane and class that waits. After a shortage, four busy
+slices drain their waiting descriptors faster than a lane can steer new ones, so the waiting count returns
+to zero, and four cycles after the last late grant steering takes credits again. The want and grant loop takes several
 cycles, so a descriptor that meets a free credit at steering never enters it, and an idle engine keeps its
 latency.
 
@@ -863,9 +870,11 @@ fences     idle slices, a backlog on the other lane, more than eight fences, two
 config     every slice asleep, reads and writes, bad packets, swaps with and without racing traffic,
            refused swaps
 credits    one, two and four buffers per class, an answer and a fence sharing one lane 1 credit, a late
-           credit taken as its row spills, throughput after a credit stall and after a late-credit backlog
+           credit taken as its row spills, throughput after a credit stall and after a late-credit backlog,
+           both lanes into one slice at a full steering FIFO and at a full queue, with rule reads mixed in
 chain      one busy slice issuing every cycle, a chain of twelve dependent entries behind a fence
-latency    first descriptor to each sleeping slice, fences and single free credits in an idle engine
+latency    first descriptor to each sleeping slice, fences and single free credits in an idle engine, no
+           credit at steering while an older descriptor of the lane and class waits (late grants arriving)
 reset      reset in mid-traffic and during a swap, fewer buffers after reset, first access after reset,
            readies at exactly edge 133, late credits in turn from slice 0 after reset
 idle       clock running with no traffic, for idle power

@@ -1593,6 +1593,99 @@ module toe_tb;
         wait_credits_settled();
     endtask
 
+    // Both lanes on one slice whose FIFO or queue frees one place a cycle (Steering). Lane 0 feeds stream 68 every
+    // cycle; lane 1 then brings eight descriptors of stream 216 and a rule read, and both must leave while lane 0
+    // still feeds. With both lanes feeding, the slice takes one a cycle and each lane at least a quarter of it,
+    // and with rule reads mixed into lane 1 every answer comes while lane 0 feeds.
+    task automatic check_lane1_moves(int limit, string what);
+        int n;
+        n = 0;
+        while ((send_queue[1].size() != 0 || pending[216].size() != 0 || !answers_done()) && n < limit) begin
+            tick();
+            n++;
+        end
+        if (send_queue[0].size() == 0)
+            fail($sformatf("test setup: %s: lane 0 ran dry", what));
+        if (n == limit)
+            fail($sformatf("%s: lane 1 holds %0d, %0d of stream 216 not left, %0d answers open after %0d cycles",
+                           what, send_queue[1].size(), pending[216].size(), config_queue.size(), limit));
+        else
+            $display("%s: lane 1's traffic left within %0d cycles", what, n);
+    endtask
+
+    function automatic logic answers_done();
+        foreach (config_queue[i])
+            if (config_queue[i].kind == ANSWER)
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    task automatic run_shared_slice();
+        int queued[2];
+        int taken[2];
+
+        set_buffer_limit(64);
+        return_lag = 4;
+        wait_credits_settled();
+
+        // The steering FIFO: lane 0 at one a cycle, lane 1 joins
+        for (int i = 0; i < 1200; i++)
+            send_desc(make_desc(8'd68, 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+        wait_cycles(300);
+        for (int i = 0; i < 8; i++)
+            send_desc(make_desc(8'd216, 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+        send_config(4'd1, 8'd216, '0, 8'd0, 2'd0);
+        check_lane1_moves(200, "lane 1 beside lane 0 at one a cycle into slice 0");
+
+        // Both lanes at once
+        for (int i = 0; i < 600; i++)
+            send_desc(make_desc(8'd216, 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+        wait_cycles(100);
+        queued = '{send_queue[0].size(), send_queue[1].size()};
+        check_rate(0, 500, 1000, "both lanes into slice 0");
+        for (int l = 0; l < 2; l++) begin
+            taken[l] = queued[l] - send_queue[l].size();
+            if (taken[l] < 125)
+                fail($sformatf("both lanes into slice 0: lane %0d took %0d in 500 cycles, expected at least 125", l,
+                               taken[l]));
+        end
+        $display("both lanes into slice 0: lane 0 took %0d and lane 1 %0d in 500 cycles", taken[0], taken[1]);
+        send_queue[1].delete();
+
+        // Packets mixed into lane 1's stream of descriptors: every answer comes while lane 0 feeds
+        for (int i = 0; i < 1000; i++)
+            send_desc(make_desc(8'd68, 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+        for (int i = 0; i < 200; i++) begin
+            send_desc(make_desc(8'd216, 2'($urandom), 1'b0, 1'b0, 1'b0, 16'd0));
+            if (i % 20 == 19)
+                send_config(4'd1, 8'd216, '0, 8'd0, 2'd0);
+        end
+        check_lane1_moves(800, "packets mixed into lane 1 beside lane 0 into slice 0");
+        send_queue[0].delete();
+        send_queue[1].delete();
+        wait_drained(3000, "both lanes into slice 0");
+
+        // The queue: slice 0's class 0 queue full behind held lane 0 credits, then freed one a cycle while lane 0
+        // feeds class 0 and lane 1 brings class 0 of stream 216
+        drain_credits(0, 0, 0);
+        for (int i = 0; i < 1200; i++)
+            send_desc(make_desc(8'd68, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+        wait_cycles(200);
+        for (int i = 0; i < 8; i++)
+            send_desc(make_desc(8'd216, 2'd0, 1'b0, 1'b0, 1'b0, 16'd0));
+        send_config(4'd1, 8'd216, '0, 8'd0, 2'd0);
+        wait_cycles(20);
+        withhold[0][0] = 1'b0;
+        wait_cycles(150);
+        check_lane1_moves(300, "lane 1 beside lane 0 at a full class 0 queue of slice 0");
+        send_queue[0].delete();
+        wait_drained(3000, "full class 0 queue of slice 0");
+
+        return_lag = 1;
+        set_buffer_limit(16);
+        wait_credits_settled();
+    endtask
+
     task automatic run_chain();
         logic [7:0] spill_streams[8] = '{8'd4, 8'd133, 8'd228, 8'd101, 8'd166, 8'd9, 8'd63, 8'd17};
         // Single busy slice, issuing one per cycle
@@ -1752,6 +1845,70 @@ module toe_tb;
         check_latency(make_desc(8'd163, 2'd2, 1'b0, 1'b0, 1'b0, 16'd0), 14, "single free lane 1 credit");
         withhold[1][2] = 1'b0;
         wait_credits_settled();
+        run_steering_credit_order();
+    endtask
+
+    // A descriptor takes no credit at steering while an older one of its lane and class waits (Credits). Lane 0
+    // class 1 has three buffers and class 3 one, all spent. X0 (class 3) of stream sx in slice 2 waits for a credit
+    // that does not come, X (class 1) of sx waits behind it, and a1 (class 1) of slice 0 is ready and wants one.
+    // The fabric then returns the three class 1 credits one a cycle, and Y (class 1) of slice 1 comes at an offset
+    // of 0 to 8 cycles. Y must wait for a late credit, so it leaves later than a descriptor credited at steering.
+    task automatic run_steering_credit_order();
+        logic [7:0] sx, sa, sy;
+        int direct;
+        sx = 8'd42;
+        sa = 8'd44;
+        sy = 8'd45;
+        wait_cycles(40);
+        check_latency(make_desc(sy, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0), 14, "class 1 of slice 1 with a free credit");
+        direct = latency_max;
+        watch_stream = sy;
+        for (int offset = 0; offset <= 8; offset++) begin
+            longint accepted_at;
+            int n;
+            string what;
+            what = $sformatf("credit at steering with an older descriptor waiting (offset %0d)", offset);
+            drain_credits(0, 1, 0);
+            drain_credits(0, 3, 0);
+            free_buffers[0][1] -= buffer_limit - 3;
+            free_buffers[0][3] -= buffer_limit - 1;
+            send_desc(make_desc(sx, 2'd3, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(sx, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(sa, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
+            wait_drained_ingress(0, 100);
+            wait_cycles(30);
+            watch_cycles.delete();
+            watch_handles.delete();
+            withhold[0][1] = 1'b0;
+            wait_cycles(offset);
+            send_desc(make_desc(sy, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
+            n = 0;
+            while (pending[sy].size() == 0 && n < 40) begin
+                tick();
+                n++;
+            end
+            accepted_at = pending[sy].size() != 0 ? pending[sy][0].cycle : -1;
+            n = 0;
+            while (watch_cycles.size() == 0 && n < 80) begin
+                tick();
+                n++;
+            end
+            if (accepted_at < 0 || watch_cycles.size() == 0)
+                fail($sformatf("%s: Y did not leave", what));
+            else if (int'(watch_cycles[0] - accepted_at) <= direct)
+                fail($sformatf("%s: Y left %0d cycles after acceptance, no later than %0d with a credit at steering",
+                               what, int'(watch_cycles[0] - accepted_at), direct));
+            else
+                $display("%s: Y left after %0d cycles", what, int'(watch_cycles[0] - accepted_at));
+
+            // X0 and X leave once class 3 returns
+            free_buffers[0][1] += buffer_limit - 3;
+            free_buffers[0][3] += buffer_limit - 1;
+            withhold[0][3] = 1'b0;
+            wait_drained(400, what);
+            wait_credits_settled();
+        end
+        watch_stream = 8'd255;
     endtask
 
     // First accesses, offered through the reset so that they go in the first ready cycle
@@ -3010,6 +3167,7 @@ module toe_tb;
         else if (test == "credits") begin
             run_credits();
             run_credit_stall();
+            run_shared_slice();
         end
         else if (test == "chain")
             run_chain();

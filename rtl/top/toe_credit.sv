@@ -2,7 +2,9 @@
 // eg*_crd_ready is high. A descriptor takes a credit at steering only when one is free and no older
 // descriptor of its lane and class still waits for one; otherwise it waits in its slice, and we send late
 // credits on crd_grant to every wanting slice, one a cycle per slice, lane and class, as far as free credits
-// and waiting descriptors allow. The decoder takes lane 1 completion credits for answers.
+// and waiting descriptors allow. For four cycles after a late grant of a lane and class, steering takes no
+// credit of it, until any such grant that comes back has been counted. The decoder takes lane 1 completion
+// credits for answers.
 module toe_credit (
     input  logic              clk,
     input  logic              rst_n,
@@ -41,6 +43,7 @@ module toe_credit (
     logic [7:0]            back [4];
     logic [7:0]            grant [4];
     logic [7:0][1:0]       pointer;
+    logic [7:0][2:0]       grant_recent;
 
     logic [7:0]            available_flat;
     logic [3:0]            grant_now [8];
@@ -77,7 +80,7 @@ module toe_credit (
         for (int k = 0; k < 4; k++) begin
             grant_held = grant_held | (|grant[k]);
         end
-        credit_busy = grant_held | (|returned) | (|steer_pending) | credit_request | (|crd_want) | (|crd_back);
+        credit_busy = grant_held | (|grant_recent) | (|returned) | (|steer_pending) | credit_request | (|crd_want) | (|crd_back);
         for (int k = 0; k < 4; k++) begin
             credit_busy = credit_busy | (|want[k]) | (|back[k]);
         end
@@ -109,7 +112,8 @@ module toe_credit (
     // Late grants, one a cycle to each wanting slice, up to the free credits and the waiting descriptors, in
     // turn from the slice after the last one served. A grant loaded at edge g reaches our copy of the slice's
     // want at g+4, so a slice whose last waiting entry took it draws up to three more that come back on
-    // crd_back. The waiting count bounds them, and each one that it counts short is on its way back.
+    // crd_back. Each is taken off the waiting count at its edge g and counted back at g+4 (slice port
+    // register, crd_back, back), so between those edges the count can be short of the descriptors that wait.
     always_comb begin
         logic [1:0] slice;
         logic [2:0] budget;
@@ -139,7 +143,9 @@ module toe_credit (
         end
     end
 
-    // Credits handed out this cycle: late grants first, then the decoder, then steering
+    // Credits handed out this cycle: late grants first, then the decoder, then steering. Steering takes one only
+    // with no descriptor of the queue waiting, and grant_recent keeps it out in the four cycles after a late
+    // grant, while the waiting count may be short by a grant on its way back.
     always_comb begin
         answer_now = credit_request & (free_credits[ANSWER_QUEUE] > {5'd0, grant_count[ANSWER_QUEUE]});
         for (int queue = 0; queue < 8; queue++) begin
@@ -147,7 +153,8 @@ module toe_credit (
             if (queue == ANSWER_QUEUE) begin
                 given_now[queue] = given_now[queue] + {2'd0, answer_now};
             end
-            available_flat[queue] = (waiting[queue] == 10'd0) & (free_credits[queue] > {5'd0, given_now[queue]});
+            available_flat[queue] = (waiting[queue] == 10'd0) & (grant_recent[queue] == 3'd0)
+                                    & (free_credits[queue] > {5'd0, given_now[queue]});
         end
     end
 
@@ -186,13 +193,20 @@ module toe_credit (
         end
     end
 
-    // Grant registers and pointers
+    // Grant registers, pointers and the cycles since the last grant
     always_ff @(posedge clk_credit) begin
         for (int queue = 0; queue < 8; queue++) begin
             if (!rst_n) begin
                 pointer[queue] <= 2'd0;
             end else if (grant_count[queue] != 3'd0) begin
                 pointer[queue] <= last_chosen[queue] + 2'd1;
+            end
+            if (!rst_n) begin
+                grant_recent[queue] <= 3'd0;
+            end else if (grant_count[queue] != 3'd0) begin
+                grant_recent[queue] <= 3'd4;
+            end else if (grant_recent[queue] != 3'd0) begin
+                grant_recent[queue] <= grant_recent[queue] - 3'd1;
             end
             for (int k = 0; k < 4; k++) begin
                 if (!rst_n) begin

@@ -2,7 +2,8 @@
 // the slice named by its context row once that slice has a free queue entry of its class and the FIFO has room.
 // We count the free entries per slice and class here, down at steering and up at every issue, so the slices
 // need no ready. A fence goes alone in its cycle once the other lane holds nothing older, leaves a marker in
-// every FIFO and tells its own slice which slices held nothing older at that moment.
+// every FIFO and tells its own slice which slices held nothing older at that moment. When both lanes pick one
+// slice and only one of them fits, lane 0 goes, except in a cycle after lane 1 was refused that way.
 module toe_steer (
     input  logic              clk_always,
     input  logic              clk,
@@ -51,11 +52,17 @@ module toe_steer (
     logic [1:0]            lane_credit;
     logic [1:0]            fence_ready;
     logic [1:0][7:0]       lane_free;
+    logic                  go0_first;
+    logic                  alone_ok1;
+    logic                  slice_equal;
+    logic                  class_equal;
     logic                  same_slice;
-    logic                  same_queue;
     logic                  free_ok0;
-    logic                  free_ok1;
-    logic                  room_ok1;
+    logic                  pair_fits;
+    logic                  yield0;
+    logic                  lane1_turn;
+    logic [1:0]            turn_slice;
+    logic [7:0]            turn_free;
     logic                  fence_ok;
     logic [1:0]            desc_go;
     logic [1:0]            fence_go;
@@ -114,25 +121,56 @@ module toe_steer (
         assign fence_ready[lane] = lane_valid[lane] & lane_fence[lane] & lane_ahead_zero[lane];
     end
 
+    // Lane 0 is decided first. Two descriptors for one slice need two FIFO places, and two of one queue two
+    // free entries. Where only one fits, lane 0 takes it, and since a full FIFO or a full queue frees one
+    // unit a cycle, lane 1 could wait without bound behind a busy lane 0. So a refusal of that kind gives
+    // lane 1 the turn (lane1_turn), and in the next such cycle lane 0 waits and lane 1 goes alone. Lane 0
+    // then has the first choice again, so the two lanes share the slice's one descriptor a cycle.
     always_comb begin
         fence_ok = (fence_count < FENCE_LIMIT) & (&room_one);
         free_ok0 = (lane_free[0] != 8'd0);
 
-        desc_go[0] = lane_valid[0] & !lane_fence[0] & !fence_ready[1] & free_ok0 & room_one[lane_slice[0]];
+        go0_first = lane_valid[0] & !lane_fence[0] & !fence_ready[1] & free_ok0 & room_one[lane_slice[0]];
         fence_go[0] = fence_ready[0] & fence_ok & free_ok0;
 
-        same_slice = desc_go[0] & (lane_slice[0] == lane_slice[1]);
-        same_queue = same_slice & (lane_class[0] == lane_class[1]);
-        free_ok1 = same_queue ? (lane_free[1] >= 8'd2) : (lane_free[1] != 8'd0);
-        room_ok1 = same_slice ? room_two[lane_slice[1]] : room_one[lane_slice[1]];
+        alone_ok1 = lane_valid[1] & !lane_fence[1] & !fence_ready[0] & (lane_free[1] != 8'd0)
+                    & room_one[lane_slice[1]];
+        slice_equal = lane_slice[0] == lane_slice[1];
+        class_equal = lane_class[0] == lane_class[1];
+        same_slice = go0_first & slice_equal;
+        pair_fits = room_two[lane_slice[1]] & (!class_equal | (lane_free[1] >= 8'd2));
 
-        desc_go[1] = lane_valid[1] & !lane_fence[1] & !fence_ready[0] & free_ok1 & room_ok1;
+        // The same test for the yield, on lane 1's slice from the cycle before (turn_slice): while lane 1 holds
+        // the turn its head has waited in I2 since that cycle, and I2 then gives the row it keeps (i2_saved),
+        // so turn_slice is lane_slice[1]. That keeps the context read of lane 1 off lane 0's decision.
+        turn_free = free_entries[turn_slice][lane_class[1]];
+        yield0 = lane1_turn & lane_valid[1] & !lane_fence[1] & !fence_ready[0] & (turn_free != 8'd0)
+                 & room_one[turn_slice] & (lane_slice[0] == turn_slice)
+                 & !(room_two[turn_slice] & (!class_equal | (turn_free >= 8'd2)));
+
+        desc_go[0] = go0_first & !yield0;
+        desc_go[1] = alone_ok1 & (!same_slice | pair_fits | lane1_turn);
         fence_go[1] = fence_ready[1] & !fence_ready[0] & fence_ok & (lane_free[1] != 8'd0);
 
         lane_go = desc_go | fence_go;
         fence_any = |fence_go;
         fence_lane = fence_go[1];
         fence_slice = lane_slice[fence_lane];
+    end
+
+    // Lane 1's head stays in I2 until it goes, so the turn belongs to that descriptor
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            lane1_turn <= 1'b0;
+        end else if (desc_go[1]) begin
+            lane1_turn <= 1'b0;
+        end else if (alone_ok1 & same_slice) begin
+            lane1_turn <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        turn_slice <= lane_slice[1];
     end
 
     // Drained slices in the order own, horizontal, vertical, diagonal
