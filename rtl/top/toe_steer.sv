@@ -59,10 +59,11 @@ module toe_steer (
     logic                  same_slice;
     logic                  free_ok0;
     logic                  pair_fits;
-    logic                  yield0;
     logic                  lane1_turn;
     logic [1:0]            turn_slice;
     logic [7:0]            turn_free;
+    logic                  yield_base;
+    logic [3:0]            fits0;
     logic                  fence_ok;
     logic [1:0]            desc_go;
     logic [1:0]            fence_go;
@@ -142,13 +143,17 @@ module toe_steer (
 
         // The same test for the yield, on lane 1's slice from the cycle before (turn_slice): while lane 1 holds
         // the turn its head has waited in I2 since that cycle, and I2 then gives the row it keeps (i2_saved),
-        // so turn_slice is lane_slice[1]. That keeps the context read of lane 1 off lane 0's decision.
+        // so turn_slice is lane_slice[1]. That keeps lane 1's context read off lane 0's decision, and lane 0's
+        // own slice only selects among per-slice terms, as it did before the turn.
         turn_free = free_entries[turn_slice][lane_class[1]];
-        yield0 = lane1_turn & lane_valid[1] & !lane_fence[1] & !fence_ready[0] & (turn_free != 8'd0)
-                 & room_one[turn_slice] & (lane_slice[0] == turn_slice)
-                 & !(room_two[turn_slice] & (!class_equal | (turn_free >= 8'd2)));
+        yield_base = lane1_turn & lane_valid[1] & !lane_fence[1] & !fence_ready[0] & (turn_free != 8'd0)
+                     & room_one[turn_slice] & !(room_two[turn_slice] & (!class_equal | (turn_free >= 8'd2)));
+        for (int k = 0; k < 4; k++) begin
+            fits0[k] = room_one[k] & (free_entries[k][lane_class[0]] != 8'd0)
+                       & !(yield_base & (turn_slice == 2'(k)));
+        end
 
-        desc_go[0] = go0_first & !yield0;
+        desc_go[0] = lane_valid[0] & !lane_fence[0] & !fence_ready[1] & fits0[lane_slice[0]];
         desc_go[1] = alone_ok1 & (!same_slice | pair_fits | lane1_turn);
         fence_go[1] = fence_ready[1] & !fence_ready[0] & fence_ok & (lane_free[1] != 8'd0);
 
