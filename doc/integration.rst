@@ -3,33 +3,32 @@ Kastelruth-TOE integration notes
 
 The controller places two copies of the engine, one per x16 port. Each copy is the hard macro ``toe_top``
 with its four ``toe_slice`` partitions already merged into its layout, so the chip sees one block per
-port with one clock, one reset and its own scan chains. The figures below come from the runs named beside
-them in ``runs/``, those of the closure layouts in build/r10 (``closure 2``) unless another run is named. Every timing figure rests on the SRAMs' typical-only views and is an estimate.
+port with one clock, one reset and its own scan chains. The figures below come from the layouts that one
+``make signoff`` built from a clean checkout of commit ``7b074e5`` (``repairs 2`` in ``runs/``), unless
+another run is named. Every timing figure rests on the SRAMs' typical-only views and is an estimate.
 
-The engine of ``repairs 1`` replaces release 1.0's at 850 MHz. Its RTL mends three faults of ordering,
-credits and throughput, its outline is 210.688 x 295.650 um, 0.54 um narrower and 0.27 um taller than 1.0's,
-and its pins follow its own placement. Its LEF has not been compared with 1.0's, whose build is no longer on
-this machine, so the controller's floorplan and routes to the engine must be taken from the new views.
-The sections below give closure 2's figures where they do not name ``repairs 1``.
+The engine at 850 MHz is that of ``repairs 2``. Its outline is 210.688 x 296.190 um, 0.54 um narrower and
+0.81 um taller than release 1.0's, and its pins follow its own placement. Its LEF has not been compared
+with 1.0's, so the controller's floorplan and routes to the engine must be taken from the new views.
 
 Grades
 ------
 
-The engine comes in two grades built from the same RTL, netlists and scripts: release 1.0 at 850 MHz
-(``core_clk`` 1.176 ns) and the 950 MHz grade (1.052 ns), which ``make GRADE=950`` builds. The grade keeps
-1.0's outline to the site, its pins, layers and bump array, so either can take the same place in the
-controller's floorplan. The figures in the rest of these notes are those of 1.0 unless a line names the
-grade. What differs between the grades' views:
+The engine comes in two grades built from the same scripts: 850 MHz (``core_clk`` 1.176 ns) and the
+950 MHz grade (1.052 ns), which ``make GRADE=950`` builds. The grade was last built at commit ``dcddbcc``,
+on the RTL and netlists of release 1.0, and kept 1.0's outline to the site, its pins, layers and bump
+array; it has not been built on the current RTL. The figures in the rest of these notes are those of the
+850 MHz engine of ``repairs 2`` unless a line names the grade. What differs between the grades' views:
 
 ==========================  =====================================  =====================================
-view or figure              850 MHz (release 1.0)                  950 MHz grade
+view or figure              850 MHz                                950 MHz grade
 ==========================  =====================================  =====================================
 functional period           1.176 ns                               1.052 ns
 ingress and egress budgets  529 ps in, 588 ps out                  473 ps in, 526 ps out (45% and 50%)
 slice input budget          700 ps outside, 441 ps inside          576 ps outside, 441 ps inside
 SDC                         ``TOE_GRADE`` 850                      ``TOE_GRADE`` 950 (set at the top of
                                                                    each hand-off copy)
-Liberty                     1.0's timing                           the grade's own timing
+Liberty                     the 850 MHz engine's timing            the grade's own timing
 threshold voltages          LVT (RVT clock gates)                  LVT with SLVT on failing paths
 static IR share             1.0% slice, 2.0% top                   0.7% slice, 2.3% top
 SRAM power for IR (est.)    1.4 and 0.5 mW                         1.57 and 0.56 mW
@@ -54,7 +53,7 @@ integration yet. What that try's views show against release 1.0's (``scripts/lef
 Outline and placement
 ---------------------
 
-The engine is a rectangle of 210.688 x 295.650 um (62,290 um2, 1.403:1, ``repairs 1``) with the slices in a 2x2 grid and
+The engine is a rectangle of 210.688 x 296.190 um (62,404 um2, 1.406:1) with the slices in a 2x2 grid and
 the top's logic in the central cross. The engine is built and timed in R0. ASAP7 allows no SRAM turned by 90 degrees, so R90 and
 R270 are excluded, and a mirrored placement has not been checked against the controller's floorplan, which
 expects ingress on the west edge and egress on the east edge. The core stands 1.08 um inside the die
@@ -88,14 +87,14 @@ redistribution must be counted against a budget of its own, outside this one.
 ==========  ============================================  ============================================
 net         supply current at TT                          source
 ==========  ============================================  ============================================
-``VDD``     272 mA (190.7 mW at 0.7 V)                    power of the workload run, with SRAM estimates
+``VDD``     272 mA (190.6 mW at 0.7 V)                    power of the workload run, with SRAM estimates
 ``VSS``     equal to ``VDD``                              
 ==========  ============================================  ============================================
 
-The power is the top's workload run with each slice counted at its own run's 37.54 mW and each table SRAM
+The power is the top's workload run with each slice counted at its own run's 37.47 mW and each table SRAM
 at its view's power plus 1.4 mW. There are 24 pads a net, about 11.3 mA a pad on average. The static drop
-was 1.77% on ``VDD`` and 1.89% on ``VSS`` at the top and 0.49% inside a slice, so the engine uses about
-2.4% of the 3%.
+was 1.89% on ``VDD`` and 1.98% on ``VSS`` at the top and 0.48% inside a slice, so the engine uses about
+2.5% of the 3%.
 
 Clock
 -----
@@ -104,19 +103,18 @@ Clock
 root pin is at the middle of the south edge. The SDCs drive every input, the clock pin included, from a
 ``BUFx4_ASAP7_75t_R`` and set no source latency, so the chip must deliver a slew no slower than that cell's
 at the pin, and its clock tree must balance the pin against its own registers that talk to the engine's
-ports. Insertion delay from the pin to the registers, as flat timing measured it on the closure layouts
-(late arrivals):
+ports. Insertion delay from the pin to the registers, as flat timing measured it (late arrivals):
 
 ================  =================  =================  ==================================
 corner            insertion, min     insertion, max     mean
 ================  =================  =================  ==================================
-SS                436.5 ps           522.7 ps           490.9 ps
-FF                273.1 ps           327.4 ps           305.0 ps
+SS                434.9 ps           538.7 ps           489.9 ps
+FF                271.2 ps           349.6 ps           306.9 ps
 ================  =================  =================  ==================================
 
 The ingress registers sit on the ingress tap and the egress registers on the egress tap. Sign-off's mean
-arrival at the top's port registers, which the port budgets count from, was 423.2 ps at SS, 321.7 ps at TT
-and 264.9 ps at FF, with every port register within 25.6 ps of it at SS.
+arrival at the top's port registers, which the port budgets count from, was 427.0 ps at SS, 325.0 ps at TT
+and 268.0 ps at FF, with every port register within 26.4 ps of it at SS.
 
 Port budgets
 ------------
@@ -147,9 +145,9 @@ and no removal check: its SDC bounds it to the synchroniser within 55% of the pe
 Scan
 ----
 
-The engine has 38 chains: 6 at the top (``scan_in[5:0]``, ``scan_out[5:0]``) of 956 or 957 flops, and 8 in
-each slice (``scan_in[37:6]``) of 575 or 576 flops. The netlist has 24,147 scan flops, all on chains, and the
-scan shift simulation of ``closure 2`` flushed every chain. ``scan_en`` selects shift and opens every
+The engine has 38 chains: 6 at the top (``scan_in[5:0]``, ``scan_out[5:0]``) of 944 or 945 flops, and 8 in
+each slice (``scan_in[37:6]``) of 575 or 576 flops. The netlist has 24,075 scan flops, all on chains, and the
+scan shift simulation flushed every chain. ``scan_en`` selects shift and opens every
 clock gate through its test enable, and ``scan_mode`` takes the reset from the pin. In capture each gate
 follows its functional enable. Shift runs at 100 MHz. Lockup latches (``DLLx1``) sit where a chain
 crosses from one tap to another, so a chain may be shifted across the engine at that rate without hold
@@ -179,8 +177,8 @@ a level hold the same extraction under three names.
 Open items
 ----------
 
-Both levels give SIGNOFF PASS with the release bars on the layouts of ``repairs 1``, which replace those of
-release 1.0 (``closure 2``). ``signoff/pending`` is empty. ``make handoff`` on that build wrote its 22
-views with a ``MANIFEST`` that reads PASS for both levels. The SRAM
+Both levels give SIGNOFF PASS with the release bars on the layouts of ``repairs 2``. ``signoff/pending`` is
+empty. ``make handoff`` on that build wrote its 22 views with a ``MANIFEST`` that names commit ``9471cf3``
+with a clean tree and reads PASS for both levels. The SRAM
 timing and power in every view rest on the SRAMs' typical-only views and are estimates. A mirrored
 placement of the engine has not been checked against the controller's floorplan.

@@ -460,18 +460,18 @@ top            5:0                        (none)
 =============  =========================  ==============================
 
 The flow cuts the ordered flops of a level into chains of equal length, to within one flop. In the scan
-shift simulation of release 1.0 a slice has 4,602 scan flops, 575 or 576 a chain, and the top with its
-slices 24,147. The top's own six chains therefore hold 24,147 - 4 x 4,602 = 5,739 flops, 956 or 957 a
-chain, and the longest chain sets the load at 957 shifts, about 9.6 us at 100 MHz.
+shift simulation of repairs 2 a slice has 4,602 scan flops, 575 or 576 a chain, and the top with its
+slices 24,075. The top's own six chains therefore hold 24,075 - 4 x 4,602 = 5,667 flops, 944 or 945 a
+chain, and the longest chain sets the load at 945 shifts, about 9.5 us at 100 MHz.
 
 Floorplan
 ---------
 
 The four slices sit in a 2x2 grid, and the top's logic and SRAMs sit in the central cross. The cross is a
 horizontal band between the slice rows and a plain 7 um channel between the slice columns. Ingress is on the
-west edge with the context SRAMs, and egress on the east edge with the egress SRAMs. As built in repairs 1,
-the engine's die is 210.688 x 295.650 um (62,290 um2, 1.403:1), each slice is 100.764 x 117.450 um
-(11,835 um2) and the band is 58.59 um tall. Release 1.0 (closure 2) was 211.228 x 295.380 um with slices of
+west edge with the context SRAMs, and egress on the east edge with the egress SRAMs. As built in repairs 2,
+the engine's die is 210.688 x 296.190 um (62,404 um2, 1.406:1), each slice is 100.764 x 117.450 um
+(11,835 um2) and the band is 59.13 um tall. Release 1.0 (closure 2) was 211.228 x 295.380 um with slices of
 101.034 x 117.720 um, from a slice netlist with more cell area.
 
 ::
@@ -567,8 +567,9 @@ west end and the two egress SRAMs at the east end. The top's size step grows the
 its free area holds the top's cells at 55% (8,754.2 um2). In closure 2 that took 214 rows, a band of
 57.78 um with 8,783.1 um2 free, so the top's cell area, not the SRAM height, sets the band. The die is then
 2 x 117.720 + 57.78 + 2 x 1.08 = 295.380 um tall, 62,393 um2 at 1.398:1, and the top started at 54.908% by
-the utilization script. In repairs 1 the band took 217 rows (58.59 um, 8,923.0 um2 free), and the die is
-2 x 100.764 + 7 + 2 x 1.08 = 210.688 um wide and 2 x 117.450 + 58.59 + 2 x 1.08 = 295.650 um tall.
+the utilization script. In repairs 2 the band took 219 rows (59.13 um, 9,030.0 um2 free by the utilization
+script), and the die is 2 x 100.764 + 7 + 2 x 1.08 = 210.688 um wide and 2 x 117.450 + 59.13 + 2 x 1.08 =
+296.190 um tall.
 
 The band is one row shorter than the 58.05 um that the slice's shape assumed. We put this down to the
 slices of closure 2, which are wider than those of closure 1 and so lengthen the band's rows, though no run
@@ -887,7 +888,7 @@ Mutants
 ~~~~~~~
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic at each level.
-In the record runs of ``repairs 1`` the slice benches catch 29 of 30 and 20 of 20, and the top bench 29 of 30
+In the record runs of ``repairs 2`` the slice benches catch 29 of 30 and 20 of 20, and the top bench 29 of 30
 and 19 of 20. We went through each survivor of that draw and of the earlier ones.
 
 ==========  =========================================================  ===============================================
@@ -1052,7 +1053,7 @@ Known risks
 
 Each risk of the requirements is listed with the figure that closes it and the run that measured it. The
 timing figures come from flat timing across both levels with the SRAMs' typical-only views (est.), on the
-layouts that ``make signoff`` built from commit ``8e83071`` (``closure 2``). The tap-pair figures come from
+layouts that one ``make signoff`` built from a clean checkout of commit ``7b074e5`` (``repairs 2``). The tap-pair figures come from
 the tap-pair table of ``scripts/flat_timing.tcl``, which was run for ``func`` at SS and FF; the shift runs
 report slack, skew and spread but no tap pairs.
 
@@ -1060,23 +1061,26 @@ report slack, skew and spread but no tap pairs.
 risk                                       status
 =========================================  ===================================================================
 select loop with SLVT capped at 25%        closed at ``WINDOW_DEPTH`` 6 with no SLVT cell (0% SLVT). The worst
-                                           setup path of the engine is in a slice at 13.5 ps at SS. Depths
-                                           above 6 are not built.
-setup against hold on cross-tap paths      closed. The worst cross-tap hold at FF is 7.6 ps top tap to top
-                                           tap, 15.5 ps slice to top, 43.3 ps top to slice and 69.9 ps on the
-                                           epoch links, and the worst cross-tap setup at SS is 39.1 ps (top
-                                           tap to top tap). OCV on the unshared tree is at most 114.8 ps at SS
-                                           and 73.3 ps at FF, late minus early over both sides. Removal at the
-                                           reset synchroniser keeps 33.4 ps at FF in the top's sign-off.
-root-level gates on the unshared paths     gating checks met. The region gate enables keep 145.6 ps of setup
-                                           at SS and 124.9 ps of hold at FF, the slice root gates 267.5 ps
-                                           and 102.0 ps, with the always-on groups gated for the idle target.
-steering to all four slices                closed on timing. From the steering tap the worst setup slack at
-                                           SS to slices 0, 1, 2 and 3 is 453.9, 380.9, 628.9 and 509.0 ps.
-                                           The testbench's latency run measured 12 cycles against the bound
-                                           of 14.
+                                           setup path inside a slice is at 10.5 ps at SS in flat timing, and
+                                           the slice's sign-off, which times its ports by their budgets,
+                                           reads 0.9 ps on the vertical link's enable. Depths above 6 are not
+                                           built.
+setup against hold on cross-tap paths      closed. The worst cross-tap hold at FF is 9.5 ps top tap to top
+                                           tap, 18.1 ps slice to top, 52.9 ps top to slice and 72.4 ps on the
+                                           epoch links, and the worst cross-tap setup at SS is 25.8 ps (top
+                                           tap to top tap). OCV on the unshared tree is at most 121.1 ps at SS
+                                           and 78.9 ps at FF, late minus early over both sides. The reset pin
+                                           has no removal check; recovery to the synchroniser's flops keeps
+                                           591 ps at SS under its 55% bound in the top's sign-off.
+root-level gates on the unshared paths     gating checks met. The region gate enables keep 149.8 ps of setup
+                                           at SS and 123.7 ps of hold at FF, the slice root gates 361.7 ps
+                                           and 102.5 ps, with the always-on groups gated for the idle target.
+steering to all four slices                closed on timing. On the top-to-slice pairs from the steering tap
+                                           the worst setup slack at SS to slices 0, 1, 2 and 3 is 534.2,
+                                           416.1, 557.7 and 526.5 ps. The testbench's latency run measured
+                                           12 cycles against the bound of 14.
 =========================================  ===================================================================
 
 The hold buffers on the cross-tap paths sit on the slice side. On their worst hold paths the top-to-slice
-pairs carry 1,632 slice hold buffers and no top ones, the epoch links 480, all in the slices, and the
-slice-to-top pairs 6, all at the top (func at FF, closure 2).
+pairs carry 1,548 slice hold buffers and 4 top ones, the epoch links 308, all in the slices, and the
+slice-to-top pairs none (func at FF, ``repairs 2``).

@@ -48,4 +48,8 @@ release 1.0, scripts    flat timing  +13.5  --       +7.6   --        --      --
 repairs 1, slice        sign-off     +3.2   0        +7.5   0         0       4,704     `repairs 1 <repairs-1.rst>`_
 repairs 1, top          sign-off     +28.4  0        +5.8   0         0       5,089     `repairs 1 <repairs-1.rst>`__
 repairs 1, scripts      flat timing  +10.5  --       +5.8   --        --      --        `repairs 1 <repairs-1.rst>`__
+repairs 2, top trial    placement    -14.3  -30.5    -11.0  --        --      4,868     `repairs 2 <repairs-2.rst>`_
+repairs 2, slice        sign-off     +0.9   0        +7.5   0         0       4,704     `repairs 2 <repairs-2.rst>`__
+repairs 2, top          sign-off     +25.8  0        +8.5   0         0       5,122     `repairs 2 <repairs-2.rst>`__
+repairs 2, scripts      flat timing  +10.5  --       +7.5   --        --      --        `repairs 2 <repairs-2.rst>`__
 ======================  ===========  =====  =======  =====  ========  ======  ========  =======================================================================
