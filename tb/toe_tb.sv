@@ -1846,28 +1846,37 @@ module toe_tb;
         withhold[1][2] = 1'b0;
         wait_credits_settled();
         run_steering_credit_order();
+        run_latency_after_stall();
     endtask
 
-    // A descriptor takes no credit at steering while an older one of its lane and class waits (Credits). Lane 0
-    // class 1 has three buffers and class 3 one, all spent. X0 (class 3) of stream sx in slice 2 waits for a credit
-    // that does not come, X (class 1) of sx waits behind it, and a1 (class 1) of slice 0 is ready and wants one.
-    // The fabric then returns the three class 1 credits one a cycle, and Y (class 1) of slice 1 comes at an offset
-    // of 0 to 8 cycles. Y must wait for a late credit, so it leaves later than a descriptor credited at steering.
+    // Steering takes only a credit that no waiting descriptor needs (Credits). Lane 0 class 1 has three buffers
+    // and class 3 one, all spent. X0 (class 3) of stream sx in slice 2 waits for a credit that does not come, X
+    // (class 1) of sx waits behind it, and a1 (class 1) of slice 0 is ready and wants one. The fabric then returns
+    // the three class 1 credits one a cycle, and slice 0, whose want drops four edges after a1's grant, hands
+    // back the late grants drawn in between. Y (class 1) of slice 1 and right behind it Y2 (class 1) of slice 3
+    // come at an offset of 0 to 8 cycles. Two of the three credits are owed to X and a1, so at most one of Y
+    // and Y2 may take a credit at steering and leave as soon as a descriptor with a free credit. Where the third
+    // credit was counted before Y reached steering, Y takes it and leaves within the bound of 14 cycles.
     task automatic run_steering_credit_order();
-        logic [7:0] sx, sa, sy;
+        logic [7:0] sx, sa, sy, sy2;
         int direct;
         sx = 8'd42;
         sa = 8'd44;
         sy = 8'd45;
+        sy2 = 8'd47;
         wait_cycles(40);
         check_latency(make_desc(sy, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0), 14, "class 1 of slice 1 with a free credit");
         direct = latency_max;
-        watch_stream = sy;
         for (int offset = 0; offset <= 8; offset++) begin
-            longint accepted_at;
+            longint accepted_at[2];
+            longint left_at[2];
+            longint returned_at;
+            logic [7:0] watched[2];
             int n;
+            int early;
             string what;
-            what = $sformatf("credit at steering with an older descriptor waiting (offset %0d)", offset);
+            what = $sformatf("steering credit beside older waiting descriptors (offset %0d)", offset);
+            watched = '{sy, sy2};
             drain_credits(0, 1, 0);
             drain_credits(0, 3, 0);
             free_buffers[0][1] -= buffer_limit - 3;
@@ -1877,38 +1886,118 @@ module toe_tb;
             send_desc(make_desc(sa, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
             wait_drained_ingress(0, 100);
             wait_cycles(30);
-            watch_cycles.delete();
-            watch_handles.delete();
             withhold[0][1] = 1'b0;
-            wait_cycles(offset);
+            returned_at = -1;
+            for (int t = 0; t < offset; t++) begin
+                tick();
+                if (returned_at < 0 && free_buffers[0][1] == 0)
+                    returned_at = cycle_count;
+            end
             send_desc(make_desc(sy, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
+            send_desc(make_desc(sy2, 2'd1, 1'b0, 1'b0, 1'b0, 16'd0));
+            accepted_at = '{-1, -1};
+            left_at = '{-1, -1};
             n = 0;
-            while (pending[sy].size() == 0 && n < 40) begin
+            while ((accepted_at[0] < 0 || accepted_at[1] < 0) && n < 40) begin
+                tick();
+                if (returned_at < 0 && free_buffers[0][1] == 0)
+                    returned_at = cycle_count;
+                for (int k = 0; k < 2; k++)
+                    if (accepted_at[k] < 0 && pending[watched[k]].size() != 0)
+                        accepted_at[k] = pending[watched[k]][0].cycle;
+                n++;
+            end
+            n = 0;
+            while ((left_at[0] < 0 || left_at[1] < 0) && n < 120) begin
+                // A departure is sampled at an edge that counts as cycle_count - 1 once the tick is done
+                for (int k = 0; k < 2; k++)
+                    if (left_at[k] < 0 && accepted_at[k] >= 0 && pending[watched[k]].size() == 0)
+                        left_at[k] = cycle_count - 1;
+                if (returned_at < 0 && free_buffers[0][1] == 0)
+                    returned_at = cycle_count;
+                // Y2 waits for a credit of a descriptor that has left, so release X0 once Y and a1 are out
+                if (n == 60) begin
+                    free_buffers[0][1] += buffer_limit - 3;
+                    free_buffers[0][3] += buffer_limit - 1;
+                    withhold[0][3] = 1'b0;
+                end
                 tick();
                 n++;
             end
-            accepted_at = pending[sy].size() != 0 ? pending[sy][0].cycle : -1;
-            n = 0;
-            while (watch_cycles.size() == 0 && n < 80) begin
-                tick();
-                n++;
+            if (n <= 60) begin
+                free_buffers[0][1] += buffer_limit - 3;
+                free_buffers[0][3] += buffer_limit - 1;
+                withhold[0][3] = 1'b0;
             end
-            if (accepted_at < 0 || watch_cycles.size() == 0)
-                fail($sformatf("%s: Y did not leave", what));
-            else if (int'(watch_cycles[0] - accepted_at) <= direct)
-                fail($sformatf("%s: Y left %0d cycles after acceptance, no later than %0d with a credit at steering",
-                               what, int'(watch_cycles[0] - accepted_at), direct));
-            else
-                $display("%s: Y left after %0d cycles", what, int'(watch_cycles[0] - accepted_at));
-
-            // X0 and X leave once class 3 returns
-            free_buffers[0][1] += buffer_limit - 3;
-            free_buffers[0][3] += buffer_limit - 1;
-            withhold[0][3] = 1'b0;
+            if (accepted_at[0] < 0 || accepted_at[1] < 0 || left_at[0] < 0 || left_at[1] < 0)
+                fail($sformatf("%s: Y accepted %0d, left %0d; Y2 accepted %0d, left %0d", what, accepted_at[0],
+                               left_at[0], accepted_at[1], left_at[1]));
+            else begin
+                early = 0;
+                for (int k = 0; k < 2; k++)
+                    if (int'(left_at[k] - accepted_at[k]) <= direct)
+                        early++;
+                $display("%s: Y left after %0d cycles and Y2 after %0d, the third credit at the pins %0d cycles before Y",
+                         what, int'(left_at[0] - accepted_at[0]), int'(left_at[1] - accepted_at[1]),
+                         returned_at < 0 ? -1 : int'(accepted_at[0] - returned_at));
+                if (early > 1)
+                    fail($sformatf("%s: Y and Y2 both left within %0d cycles, so one took a credit owed to X or a1",
+                                   what, direct));
+                if (returned_at >= 0 && accepted_at[0] - returned_at >= 2 && int'(left_at[0] - accepted_at[0]) > 14)
+                    fail($sformatf("%s: Y left after %0d cycles with a spare credit counted, bound 14", what,
+                                   int'(left_at[0] - accepted_at[0])));
+            end
             wait_drained(400, what);
             wait_credits_settled();
         end
-        watch_stream = 8'd255;
+    endtask
+
+    // Latency after a short credit stall under moderate traffic (Credits, Latency). The fabric has 16 buffers per
+    // lane and class and returns each 1 to 4 cycles after its descriptor left. One lane and class carries one
+    // descriptor every gap cycles over the four slices in turn. The fabric holds that class's returns for 80
+    // cycles, so some descriptors wait for late credits, and then returns them all. Once the shortage is over,
+    // nothing contends and credits are free at steering, so every descriptor that leaves from 300 cycles after
+    // the stall on must do so within the bound of 14 cycles.
+    task automatic run_latency_after_stall();
+        int cases[7][3] = '{'{0, 1, 4}, '{0, 1, 2}, '{0, 1, 3}, '{0, 1, 5}, '{1, 0, 4}, '{1, 2, 4}, '{0, 3, 2}};
+        return_lag = 4;
+        wait_credits_settled();
+        foreach (cases[k]) begin
+            int lane;
+            int desc_class;
+            int gap;
+            string what;
+            lane = cases[k][0];
+            desc_class = cases[k][1];
+            gap = cases[k][2];
+            what = $sformatf("lane %0d class %0d at one every %0d cycles after an 80-cycle credit stall", lane,
+                             desc_class, gap);
+            for (int t = 0; t < 1180; t++) begin
+                if (t % gap == 0)
+                    send_desc(make_desc({lane[0], 5'd3, 2'(t / gap)}, 2'(desc_class), 1'b0, 1'b0, 1'b0, 16'd0));
+                if (t == 200)
+                    withhold[lane][desc_class] = 1'b1;
+                if (t == 280)
+                    withhold[lane][desc_class] = 1'b0;
+                if (t == 580) begin
+                    latency_max = 0;
+                    latency_count = 0;
+                end
+                tick();
+            end
+            wait_drained(400, what);
+            if (latency_count < 600 / gap)
+                fail($sformatf("%s: %0d descriptors left in the measured part, expected %0d", what, latency_count,
+                               600 / gap));
+            else if (latency_max > 14)
+                fail($sformatf("%s: latency up to %0d cycles over %0d descriptors, bound 14", what, latency_max,
+                               latency_count));
+            else
+                $display("%s: latency up to %0d cycles over %0d descriptors", what, latency_max, latency_count);
+            wait_credits_settled();
+        end
+        return_lag = 1;
+        wait_credits_settled();
     endtask
 
     // First accesses, offered through the reset so that they go in the first ready cycle

@@ -1,9 +1,9 @@
 // Egress credits per lane and class, behind a gate on the always-on branch. Returns from the fabric are counted once
-// eg*_crd_ready is high. A descriptor takes a credit at steering only when one is free and no older
-// descriptor of its lane and class still waits for one; otherwise it waits in its slice, and we send late
+// eg*_crd_ready is high. A descriptor takes a credit at steering only when the free credits of its lane and
+// class are more than the descriptors that wait for one; otherwise it waits in its slice, and we send late
 // credits on crd_grant to every wanting slice, one a cycle per slice, lane and class, as far as free credits
-// and waiting descriptors allow. For four cycles after a late grant of a lane and class, steering takes no
-// credit of it, until any such grant that comes back has been counted. The decoder takes lane 1 completion
+// and waiting descriptors allow. A late grant that a slice hands back comes off both counts at the grant and
+// goes back onto both when it returns, so their difference is exact. The decoder takes lane 1 completion
 // credits for answers.
 module toe_credit (
     input  logic              clk,
@@ -43,7 +43,6 @@ module toe_credit (
     logic [7:0]            back [4];
     logic [7:0]            grant [4];
     logic [7:0][1:0]       pointer;
-    logic [7:0][2:0]       grant_recent;
 
     logic [7:0]            available_flat;
     logic [3:0]            grant_now [8];
@@ -80,7 +79,7 @@ module toe_credit (
         for (int k = 0; k < 4; k++) begin
             grant_held = grant_held | (|grant[k]);
         end
-        credit_busy = grant_held | (|grant_recent) | (|returned) | (|steer_pending) | credit_request | (|crd_want) | (|crd_back);
+        credit_busy = grant_held | (|returned) | (|steer_pending) | credit_request | (|crd_want) | (|crd_back);
         for (int k = 0; k < 4; k++) begin
             credit_busy = credit_busy | (|want[k]) | (|back[k]);
         end
@@ -143,9 +142,11 @@ module toe_credit (
         end
     end
 
-    // Credits handed out this cycle: late grants first, then the decoder, then steering. Steering takes one only
-    // with no descriptor of the queue waiting, and grant_recent keeps it out in the four cycles after a late
-    // grant, while the waiting count may be short by a grant on its way back.
+    // Credits handed out this cycle: late grants first, then the decoder, then steering. A late grant takes one
+    // credit and one waiting descriptor, so it leaves their difference as it was, and steering takes a credit
+    // when the free credits, less the decoder's answer, are more than the waiting count. Whenever the free
+    // credits exceed the waiting count the answer is given, since the late grants number at most the waiting
+    // count, so the decoder's request stands for it there.
     always_comb begin
         answer_now = credit_request & (free_credits[ANSWER_QUEUE] > {5'd0, grant_count[ANSWER_QUEUE]});
         for (int queue = 0; queue < 8; queue++) begin
@@ -153,8 +154,11 @@ module toe_credit (
             if (queue == ANSWER_QUEUE) begin
                 given_now[queue] = given_now[queue] + {2'd0, answer_now};
             end
-            available_flat[queue] = (waiting[queue] == 10'd0) & (grant_recent[queue] == 3'd0)
-                                    & (free_credits[queue] > {5'd0, given_now[queue]});
+            if (queue == ANSWER_QUEUE) begin
+                available_flat[queue] = {2'd0, free_credits[queue]} > waiting[queue] + {9'd0, credit_request};
+            end else begin
+                available_flat[queue] = {2'd0, free_credits[queue]} > waiting[queue];
+            end
         end
     end
 
@@ -193,20 +197,13 @@ module toe_credit (
         end
     end
 
-    // Grant registers, pointers and the cycles since the last grant
+    // Grant registers and pointers
     always_ff @(posedge clk_credit) begin
         for (int queue = 0; queue < 8; queue++) begin
             if (!rst_n) begin
                 pointer[queue] <= 2'd0;
             end else if (grant_count[queue] != 3'd0) begin
                 pointer[queue] <= last_chosen[queue] + 2'd1;
-            end
-            if (!rst_n) begin
-                grant_recent[queue] <= 3'd0;
-            end else if (grant_count[queue] != 3'd0) begin
-                grant_recent[queue] <= 3'd4;
-            end else if (grant_recent[queue] != 3'd0) begin
-                grant_recent[queue] <= grant_recent[queue] - 3'd1;
             end
             for (int k = 0; k < 4; k++) begin
                 if (!rst_n) begin
