@@ -19,7 +19,7 @@ or completion descriptors, a posted fence and one configuration packet (a rule r
 part                        as modelled
 ==========================  ==========================================================================
 ingress                     two entries per lane, acceptance order gives the age
-steering                    credit at steering when one is free and none is owed, otherwise owed
+steering                    credit at steering when more are free than are owed, otherwise owed
 fence steering              alone, once the other lane holds nothing accepted before it, with a marker
                             to every slice and ``st_drained`` from the top's count of each slice
 slice                       entries and markers in arrival order, issues any entry that its rules and
@@ -86,15 +86,15 @@ that keeps changing state would not be reported.
 Results
 -------
 
-All runs use rumur 2025.02.02 with four threads, a verifier compiled with ``-O2 -mcx16``, and the
-five-minute limit in ``model/Makefile``.
+The figures are from ``make model`` in ``repairs 3``. All runs use rumur 2025.02.02 with four threads, a
+verifier compiled with ``-O2 -mcx16``, and the five-minute limit in ``model/Makefile``.
 
 =====================  ============================================  ===========  ========  ========
 run                    size                                          states       time      result
 =====================  ============================================  ===========  ========  ========
-messages               four items, one fence                         5,686,923    125 s     pass
-messages, two fences   three items, two fences                       730,102      15 s      pass
-pipeline               four descriptors, two markers                 3,746,274    174 s     pass
+messages               four items, one fence                         5,686,923    86 s      pass
+messages, two fences   three items, two fences                       730,102      11 s      pass
+pipeline               four descriptors, two markers                 3,746,274    121 s     pass
 =====================  ============================================  ===========  ========  ========
 
 No counterexample was found against the intended design. Four broken variants are kept as patches
@@ -123,9 +123,13 @@ The models needed these choices, and the specification must state them:
   entered the response path. Otherwise a fence counts an uncredited answer, and a completion of the
   fence's own stream holds the only credit behind the fence. The late-answer variant deadlocks this way.
 - A late credit goes to the oldest entry of its lane and class that is ready in every other respect,
-  else it is handed back on ``crd_back``. The top counts a descriptor as still owed a credit until a
-  grant is known to have been taken, so a grant in flight never lets a younger descriptor take a credit
-  at steering ahead of an older one that waits.
+  else it is handed back on ``crd_back``. The models count a descriptor as still owed a credit until a
+  grant is known to have been taken, and steering takes a credit only when more are free than are owed,
+  so a grant in flight never lets a younger descriptor take a credit that an older waiting one needs.
+  With one credit per lane and class that is the same condition as "one is free and none is owed", and
+  ``make model`` on the new wording (``repairs 3``) found the same state counts as before. The RTL takes a grant off its waiting count at once and puts a handed-back one
+  back onto both counts (Kastelruth-TOE specification, Credits), which lets steering count the grants in
+  flight as covering the waiting descriptors; with one credit that allows the same steps.
 - ``st_drained`` is taken from counts that include the steering FIFO, so a descriptor that is steered
   but not yet in its slice keeps that slice out of ``st_drained``.
 - A queue keeps its rule rows set until both its SRAM part and its read register are empty.

@@ -118,7 +118,9 @@ Credits
 
 The top counts free egress credits per lane and class. After reset it raises ``eg*_crd_ready`` once the
 sweeps are done, and the fabric then returns one credit per free buffer. A descriptor takes a credit at
-steering (``st_credit``) when one is free and no older descriptor of its lane and class still waits for one.
+steering (``st_credit``) when the free credits of its lane and class are more than the descriptors of that
+lane and class that wait for one (for lane 1 completions, more than those plus the decoder's answer, which
+takes its credit first).
 
 A descriptor steered without a credit waits in its slice until it is ready in every other respect. The slice
 then raises ``crd_want[4*lane+class]``. Each cycle the top sends a late credit on ``crd_grant`` to every
@@ -129,18 +131,23 @@ comes back, a waiting late grant takes it first, then the decoder's answer, then
 a late credit to its oldest entry of that lane and class that waits for one, or hands it back on
 ``crd_back``. The top sees a slice's want drop four edges after the grant that served its last waiting
 entry, so that slice may draw up to three more credits, which come back on ``crd_back``. The top counts a
-late credit off its waiting count at the grant and counts one that comes back on again four edges later, so
-for the four cycles after each late grant of a lane and class steering gives no credit of that lane and
-class. A fence takes no late credit before it is released.
+late credit off both its free credits and its waiting count at the grant, and counts one that comes back on
+``crd_back`` onto both again four edges later. So at every edge the difference of the two counts is the free
+credits less the waiting descriptors as they will stand once the grants in flight have been taken or handed
+back. A fence takes no late credit before it is released.
 
-A credit is therefore held only by an entry that is older than every uncredited entry of its lane and class,
-or by an entry that is ready, which nothing younger can hold back (Matrix, wakeup and select), so credits cannot
-deadlock. Outside those four cycles the waiting count is exact, so a descriptor that takes a credit at
-steering is younger than every descriptor of its lane and class that waits. After a shortage, four busy
-slices drain their waiting descriptors faster than a lane can steer new ones, so the waiting count returns
-to zero, and four cycles after the last late grant steering takes credits again. The want and grant loop takes several
-cycles, so a descriptor that meets a free credit at steering never enters it, and an idle engine keeps its
-latency.
+Steering thus takes only a credit that no waiting descriptor needs: after it, the free credits and the grants
+in flight still cover every descriptor of the lane and class that waits. Credits cannot deadlock. A late credit goes only to an
+entry that is ready, which nothing younger can hold back (Matrix, wakeup and select), so it leaves and its
+buffer comes back. Take the oldest entry that never leaves. Everything older leaves, so it becomes ready in
+every other respect, waits for a credit and keeps its slice's want up. Every credit that a younger entry took
+at steering was taken while it waited and left at least as many free credits and grants in flight as waiting
+descriptors, it among them, so the entries credited at steering after it never hold every credit of its lane and class. The other
+credits are free or held by ready entries, so they come back, and the late grants, in turn over the slices,
+reach its slice and then its entry, the oldest waiting one there. After a shortage, steering takes credits again as soon as the fabric has returned more credits than
+descriptors wait for, even while older descriptors still wait for theirs, so once the shortage is over a
+descriptor that meets a free credit at steering does not wait behind the late ones. The want and grant loop
+takes several cycles, so such a descriptor never enters it, and its latency stays within the bound.
 
 Fences and epochs
 -----------------
@@ -875,7 +882,8 @@ credits    one, two and four buffers per class, an answer and a fence sharing on
            both lanes into one slice at a full steering FIFO and at a full queue, with rule reads mixed in
 chain      one busy slice issuing every cycle, a chain of twelve dependent entries behind a fence
 latency    first descriptor to each sleeping slice, fences and single free credits in an idle engine, no
-           credit at steering while an older descriptor of the lane and class waits (late grants arriving)
+           credit at steering that an older waiting descriptor needs (late grants arriving), every
+           descriptor within the bound after a short credit stall at one every 2 to 5 cycles
 reset      reset in mid-traffic and during a swap, fewer buffers after reset, first access after reset,
            readies at exactly edge 133, late credits in turn from slice 0 after reset
 idle       clock running with no traffic, for idle power

@@ -510,7 +510,7 @@ var
   class: class_t;
 begin
   class := descriptor.class;
-  if free[lane][class] > 0 & owed[lane][class] = 0 then
+  if free[lane][class] > owed[lane][class] then
     free[lane][class] := free[lane][class] - 1;
     descriptor.credit := true;
   else

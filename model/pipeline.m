@@ -639,7 +639,7 @@ ruleset kind: arrival_t; stream: stream_t; queue: queue_t; drained_others: boole
       arrival.entry.stream := stream;
       arrival.entry.queue := queue;
       arrival.entry.fence := kind = fence;
-      if free[queue] > 0 & owed[queue] = 0 then
+      if free[queue] > owed[queue] then
         free[queue] := free[queue] - 1;
         arrival.entry.credit := true;
       else
