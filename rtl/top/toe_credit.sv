@@ -36,6 +36,10 @@ module toe_credit (
     // the waiting count reaches at most 512 and takes 10 bits.
     logic [7:0][7:0]       free_credits;
     logic [7:0][9:0]       waiting;
+    logic [7:0][7:0]       free_base;
+    logic [7:0][7:0]       free_less;
+    logic [7:0][9:0]       waiting_base;
+    logic [7:0][9:0]       waiting_more;
 
     logic [1:0]            returned;
     logic [1:0][1:0]       returned_class;
@@ -182,17 +186,26 @@ module toe_credit (
         end
     end
 
-    // Counts
+    // Counts. The steering decision comes late from the context read, so each count is summed without it and
+    // the decision only selects that sum or the sum less one (free credits) or plus one (waiting count).
+    always_comb begin
+        for (int queue = 0; queue < 8; queue++) begin
+            free_base[queue] = free_credits[queue] + {7'd0, return_now[queue]} + {5'd0, backs_now[queue]}
+                               - {5'd0, given_now[queue]};
+            free_less[queue] = free_base[queue] - 8'd1;
+            waiting_base[queue] = waiting[queue] + {7'd0, backs_now[queue]} - {7'd0, grant_count[queue]};
+            waiting_more[queue] = waiting_base[queue] + 10'd1;
+        end
+    end
+
     always_ff @(posedge clk_credit) begin
         for (int queue = 0; queue < 8; queue++) begin
             if (!rst_n) begin
                 free_credits[queue] <= 8'd0;
                 waiting[queue] <= 10'd0;
             end else begin
-                free_credits[queue] <= free_credits[queue] + {7'd0, return_now[queue]} + {5'd0, backs_now[queue]}
-                                       - {5'd0, given_now[queue]} - {7'd0, take_now[queue]};
-                waiting[queue] <= waiting[queue] + {9'd0, miss_now[queue]} + {7'd0, backs_now[queue]}
-                                  - {7'd0, grant_count[queue]};
+                free_credits[queue] <= take_now[queue] ? free_less[queue] : free_base[queue];
+                waiting[queue] <= miss_now[queue] ? waiting_more[queue] : waiting_base[queue];
             end
         end
     end
