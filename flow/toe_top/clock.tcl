@@ -81,6 +81,62 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Register drivers stand at their registers. The tree builder puts the last
+# buffers of a region's tree at the points of its H, so a group of registers
+# at the region's edge can hang 20 to 30 um of wire on one driver. In repairs 3
+# clknet_4_5_0_ingress_clk, 22 registers 29 um from their BUFx24, reached 81 ps
+# of clock slew at TT against the sign-off's 60 ps. A tree buffer whose loads
+# are all registers moves to their centroid when it stands more than 10 um
+# from it, so the longer wire is its input, which its parent drives alongside
+# other buffers only. The tree builder's dummy loads stay where they are.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    if {[regexp {^(INV|CKINV)} [$master getName]] && [[$load findITerm Y] getNet] eq "NULL"} {
+      continue
+    }
+    if {[$master isBlock] || [regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
+      incr buffers
+      continue
+    }
+    lappend registers $iterm
+  }
+  if {$buffers > 0 || [llength $registers] == 0} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $registers {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set centre_x [expr {$sum_x / [llength $registers]}]
+  set centre_y [expr {$sum_y / [llength $registers]}]
+  set box [$inst getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $centre_x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $centre_y)}]
+  if {$distance > 10 * $dbu} {
+    $inst setLocation [expr {round($centre_x - [$box getDX] / 2.0)}] [expr {round($centre_y - [$box getDY] / 2.0)}]
+    $inst setPlacementStatus PLACED
+    puts [format "Tree buffer %s moved %.1f um to its %d registers" [$inst getName] [expr {double($distance) / $dbu}] \
+      [llength $registers]]
+  }
+}
+
 # SRAM clock pins hang on a driver at their region gate's output, ahead of
 # any padding, because the SRAM views ask for 50 ps of input hold. The gate
 # itself is too weak for their 25 fF each.
