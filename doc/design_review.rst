@@ -68,7 +68,7 @@ been run against each row so far.
        is ready at edge 6, issues at edge 11 and reaches its pin at edge 16, over the 14-cycle bound. A
        fence in an idle engine also waited two link hops for the epochs.
      - serious
-     - A credit is taken at steering when one is free and none is owed to an older descriptor of its lane
+     - A credit is taken at steering when more are free than are owed to older descriptors of its lane
        and class. Late grants go only to ready entries. ``st_drained`` lets a fence skip slices that held
        nothing older.
      - bench latency (single free credit, fences in an idle engine), credits (one, two, four buffers)

@@ -5,7 +5,9 @@ The controller places two copies of the engine, one per x16 port. Each copy is t
 with its four ``toe_slice`` partitions already merged into its layout, so the chip sees one block per
 port with one clock, one reset and its own scan chains. The figures below come from the layouts that one
 ``make signoff`` built from a clean checkout of commit ``7b074e5`` (``repairs 2`` in ``runs/``), unless
-another run is named. Every timing figure rests on the SRAMs' typical-only views and is an estimate.
+another run is named. Every timing figure rests on the SRAMs' typical-only views and is an estimate. The
+RTL has since changed in the top's credit unit (``repairs 3``), and its engine has not yet signed off, so
+these notes and their views describe the engine of ``repairs 2``, on the RTL of commit ``7b074e5``.
 
 The engine at 850 MHz is that of ``repairs 2``. Its outline is 210.688 x 296.190 um, 0.54 um narrower and
 0.81 um taller than release 1.0's, and its pins follow its own placement. Its LEF has not been compared

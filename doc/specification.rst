@@ -90,8 +90,9 @@ edge  register reached
 ====  ==============================================
 
 The same count holds for a fence in an idle engine, because ``st_drained`` lets it skip the slices that held
-nothing older. A descriptor that finds no free credit at steering is held by the fabric rather than by the
-engine, and the bound does not apply to it.
+nothing older. A descriptor that finds no free credit at steering, beyond those that waiting descriptors of
+its lane and class need (Credits), is held by the fabric rather than by the engine, and the bound does not
+apply to it.
 
 Steering
 --------

@@ -52,4 +52,10 @@ repairs 2, top trial    placement    -14.3  -30.5    -11.0  --        --      4,
 repairs 2, slice        sign-off     +0.9   0        +7.5   0         0       4,704     `repairs 2 <repairs-2.rst>`__
 repairs 2, top          sign-off     +25.8  0        +8.5   0         0       5,122     `repairs 2 <repairs-2.rst>`__
 repairs 2, scripts      flat timing  +10.5  --       +7.5   --        --      --        `repairs 2 <repairs-2.rst>`__
+repairs 3, top c7ba850  placement    -27.8  -143.3   -12.9  --        --      4,857     `repairs 3 <repairs-3.rst>`_
+repairs 3, top d1757cb  placement    +32.3  0        -12.5  --        --      4,865     `repairs 3 <repairs-3.rst>`__
+repairs 3, slice        sign-off     +0.9   0        +7.5   0         0       4,704     `repairs 3 <repairs-3.rst>`__
+repairs 3, top (fails)  sign-off     +22.5  0        +2.1   0         0       5,112     `repairs 3 <repairs-3.rst>`__
+repairs 3, scripts      flat timing  +10.5  --       +6.7   --        --      --        `repairs 3 <repairs-3.rst>`__
+repairs 3, top trial    sign-off     +46.9  0        +1.3   0         0       5,144     `repairs 3 <repairs-3.rst>`__
 ======================  ===========  =====  =======  =====  ========  ======  ========  =======================================================================
