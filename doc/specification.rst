@@ -886,7 +886,8 @@ latency    first descriptor to each sleeping slice, fences and single free credi
            credit at steering that an older waiting descriptor needs (late grants arriving), every
            descriptor within the bound after a short credit stall at one every 2 to 5 cycles
 reset      reset in mid-traffic and during a swap, fewer buffers after reset, first access after reset,
-           readies at exactly edge 133, late credits in turn from slice 0 after reset
+           readies at exactly edge 133, late credits in turn from slice 0 after reset, resets 0 to 15
+           cycles into late grants that a slice hands back, then no descriptor leaves before a credit
 idle       clock running with no traffic, for idle power
 =========  ==========================================================================================
 

@@ -2066,6 +2066,63 @@ module toe_tb;
             send_config(4'd1, 8'(4 * k + k % 4), '0, 8'd0, 2'd0);
 
         run_grant_turn();
+        run_reset_after_handback();
+    endtask
+
+    // A reset that comes while late grants are handed back. In each lane one class waits with one
+    // descriptor in slice 0 and three in slice 1, so the late grants go to slice 0, slice 1 and slice 0
+    // again, and slice 0 hands the third back on crd_back. The reset comes 0 to 15 cycles after the fabric
+    // starts to return credits, so in some trial it reaches the slices in the cycle of a hand-back. After
+    // the reset the fabric returns no credit, and one descriptor of every lane and class is offered: a
+    // grant from before the reset counted back as a free credit would let one leave without a credit.
+    task automatic run_reset_after_handback();
+        logic [63:0] probe[2][4];
+        logic [1:0] waiting_class[2];
+        waiting_class = '{2'd1, 2'd3};
+        wait_drained(2000, "traffic before the hand-back resets");
+        for (int offset = 0; offset < 16; offset++) begin
+            for (int l = 0; l < 2; l++)
+                for (int c = 0; c < 4; c++)
+                    withhold[l][c] = 1'b1;
+            core_rst_n = 1'b0;
+            wait_cycles(4);
+            core_rst_n = 1'b1;
+            wait_engine_ready(400);
+
+            for (int l = 0; l < 2; l++) begin
+                send_desc(make_desc({l[0], 7'd0}, waiting_class[l], 1'b0, 1'b0, 1'b0, 16'd0));
+                for (int k = 0; k < 3; k++)
+                    send_desc(make_desc({l[0], 7'd1}, waiting_class[l], 1'b0, 1'b0, 1'b0, 16'd0));
+            end
+            wait_drained_ingress(0, 200);
+            wait_drained_ingress(1, 200);
+            wait_cycles(30);
+            for (int l = 0; l < 2; l++)
+                withhold[l][waiting_class[l]] = 1'b0;
+            wait_cycles(offset);
+            for (int l = 0; l < 2; l++)
+                withhold[l][waiting_class[l]] = 1'b1;
+            core_rst_n = 1'b0;
+            wait_cycles(4);
+            core_rst_n = 1'b1;
+            wait_engine_ready(400);
+
+            for (int l = 0; l < 2; l++)
+                for (int c = 0; c < 4; c++) begin
+                    probe[l][c] = make_desc({l[0], 5'(8 + c), 2'(c)}, 2'(c), 1'b0, 1'b0, 1'b0, 16'd0);
+                    send_desc(probe[l][c]);
+                end
+            wait_cycles(60);
+            for (int l = 0; l < 2; l++)
+                for (int c = 0; c < 4; c++)
+                    if (!still_pending(probe[l][c]))
+                        fail($sformatf("reset %0d cycles into the returns: lane %0d class %0d left with no %s",
+                                       offset, l, c, "credit since the reset"));
+            for (int l = 0; l < 2; l++)
+                for (int c = 0; c < 4; c++)
+                    withhold[l][c] = 1'b0;
+            wait_drained(500, "probes after the hand-back reset");
+        end
     endtask
 
     // Late credits after reset go to slice 0 first, then round the slices in order. Every lane and class is
