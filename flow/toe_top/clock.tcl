@@ -45,7 +45,11 @@ proc mean_arrival {sinks} {
 }
 
 # Puts a delay buffer between a branch head and its tree. The SRAM clock
-# driver stays on the head.
+# driver stays on the head. The pad stands beside the head, except where the
+# head drives registers only, with no tree below it: then the pad stands at
+# their centroid, so that the wire from the tap's zone runs to a buffer input
+# and no register hangs on it. In repairs 3 the egress always-on branch had
+# one register 59 um from its tap, on the last of its eight pads.
 proc pad_branch {head number} {
   set block [ord::get_db_block]
   set output [expr {[string match ICG* [[$head getMaster] getName]] ? "GCLK" : "Y"}]
@@ -54,8 +58,20 @@ proc pad_branch {head number} {
   set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::toe::pad_cell] ${name}_buf]
   set padded [odb::dbNet_create $block $name]
   $padded setSigType CLOCK
+  set registers 1
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![string match *_sram_buf [[$iterm getInst] getName]]} {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
+        set registers 0
+      }
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
       $iterm disconnect
       $iterm connect $padded
     }
@@ -63,7 +79,13 @@ proc pad_branch {head number} {
   [$pad findITerm A] connect $net
   [$pad findITerm Y] connect $padded
   set box [$head getBBox]
-  $pad setLocation [$box xMin] [$box yMin]
+  if {$registers && $count > 0} {
+    set pad_box [$pad getBBox]
+    $pad setLocation [expr {round($sum_x / $count - [$pad_box getDX] / 2.0)}] [expr {round($sum_y / $count - [$pad_box getDY] / 2.0)}]
+    puts [format "Pad %s stands at the centroid of the %d registers of its branch" [$pad getName] $count]
+  } else {
+    $pad setLocation [$box xMin] [$box yMin]
+  }
   $pad setPlacementStatus PLACED
 }
 
@@ -81,14 +103,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Register drivers stand at their registers. The tree builder puts the last
+# Register drivers stand at their loads. The tree builder puts the last
 # buffers of a region's tree at the points of its H, so a group of registers
 # at the region's edge can hang 20 to 30 um of wire on one driver. In repairs 3
 # clknet_4_5_0_ingress_clk, 22 registers 29 um from their BUFx24, reached 81 ps
-# of clock slew at TT against the sign-off's 60 ps. A tree buffer whose loads
-# are all registers moves to their centroid when it stands more than 10 um
-# from it, so the longer wire is its input, which its parent drives alongside
-# other buffers only. The tree builder's dummy loads stay where they are.
+# of clock slew at TT against the sign-off's 60 ps. Every tree buffer that
+# drives a register, alone or beside other buffers, moves to the centroid of
+# its loads when it stands more than 10 um from it, so the longer wire is its
+# input, which its parent drives with no register on it. A buffer that drives
+# buffers only stays at its point of the H. The tree builder's dummy loads
+# stay where they are and count as no load.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
@@ -98,8 +122,9 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL"} {
     continue
   }
-  set registers {}
-  set buffers 0
+  set loads {}
+  set registers 0
+  set blocks 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -109,31 +134,32 @@ foreach inst [$block getInsts] {
     if {[regexp {^(INV|CKINV)} [$master getName]] && [[$load findITerm Y] getNet] eq "NULL"} {
       continue
     }
-    if {[$master isBlock] || [regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
-      incr buffers
-      continue
+    lappend loads $iterm
+    if {[$master isBlock]} {
+      incr blocks
+    } elseif {![regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
+      incr registers
     }
-    lappend registers $iterm
   }
-  if {$buffers > 0 || [llength $registers] == 0} {
+  if {$blocks > 0 || $registers == 0} {
     continue
   }
   set sum_x 0.0
   set sum_y 0.0
-  foreach iterm $registers {
+  foreach iterm $loads {
     set box [[$iterm getInst] getBBox]
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
-  set centre_x [expr {$sum_x / [llength $registers]}]
-  set centre_y [expr {$sum_y / [llength $registers]}]
+  set centre_x [expr {$sum_x / [llength $loads]}]
+  set centre_y [expr {$sum_y / [llength $loads]}]
   set box [$inst getBBox]
   set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $centre_x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $centre_y)}]
   if {$distance > 10 * $dbu} {
     $inst setLocation [expr {round($centre_x - [$box getDX] / 2.0)}] [expr {round($centre_y - [$box getDY] / 2.0)}]
     $inst setPlacementStatus PLACED
-    puts [format "Tree buffer %s moved %.1f um to its %d registers" [$inst getName] [expr {double($distance) / $dbu}] \
-      [llength $registers]]
+    puts [format "Tree buffer %s moved %.1f um to its %d loads, %d of them registers" [$inst getName] \
+      [expr {double($distance) / $dbu}] [llength $loads] $registers]
   }
 }
 
@@ -252,6 +278,38 @@ foreach iterm $taps value $tap_arrivals {
   puts [format "Tap %-28s %6.1f ps" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $value]
 }
 puts [format "Tap spread: %.1f ps" [expr {[tcl::mathfunc::max {*}$tap_arrivals] - [tcl::mathfunc::min {*}$tap_arrivals]}]]
+
+# Clock drivers that still stand more than 10 um from the centroid of the
+# registers that they drive, with the farthest register. Printed for the
+# sign-off's slew check, which judges them.
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set registers [lmap iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    expr {[$iterm isInputSignal] && ![$master isBlock] && ![regexp {^(BUF|INV|CKINV|ICG)} [$master getName]] ? $iterm : [continue]}
+  }]
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set far 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  set driver_box [[$driver getInst] getBBox]
+  foreach iterm $registers {
+    set box [[$iterm getInst] getBBox]
+    set far [expr {max($far, abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin]))}]
+    set sum_x [expr {$sum_x + [$box xMin]}]
+    set sum_y [expr {$sum_y + [$box yMin]}]
+  }
+  set centre [expr {abs($sum_x / [llength $registers] - [$driver_box xMin]) + abs($sum_y / [llength $registers] - [$driver_box yMin])}]
+  if {$centre > 10 * $dbu} {
+    puts [format "Clock driver %s stands %.1f um from the centroid of its %d registers on %s, %.1f um from the farthest" \
+      [[$driver getInst] getName] [expr {$centre / $dbu}] [llength $registers] [$net getName] [expr {$far / $dbu}]]
+  }
+}
 detailed_placement
 
 set ::clock_tree_built 1

@@ -86,8 +86,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 
 # Routing
-# The 950 MHz grade's last setup repair with SLVT, on the global route (the hook does nothing at 850 MHz)
-export POST_GLOBAL_ROUTE_TCL = $(TOE_ROOT)/flow/hooks/grade_route_repair.tcl
+# After the global route: the 950 MHz grade's last setup repair with SLVT (which
+# does nothing at 850 MHz), then the root net's guides
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/root_guides.tcl
 export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/eco.tcl
 
 # Final report
