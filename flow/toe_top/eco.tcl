@@ -1,6 +1,16 @@
 # Last setup and hold round on the routed top, run by the flow after detailed
 # routing. Hold repair before routing works on estimated wires.
 source $::env(TOE_ROOT)/flow/toe_top/setup.tcl
+source $::env(TOE_ROOT)/flow/toe_top/root_route.tcl
+
+# Every detailed route of this stage takes the root net's guides drawn again
+# first (flow/toe_top/root_route.tcl)
+rename detailed_route toe_detailed_route
+proc detailed_route {args} {
+  toe_root_guides
+  toe_detailed_route {*}$args
+}
+
 eco_rounds $::all_args
 
 # Leaf balance
