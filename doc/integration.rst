@@ -4,14 +4,19 @@ Kastelruth-TOE integration notes
 The controller places two copies of the engine, one per x16 port. Each copy is the hard macro ``toe_top``
 with its four ``toe_slice`` partitions already merged into its layout, so the chip sees one block per
 port with one clock, one reset and its own scan chains. The figures below come from the layouts that one
-``make signoff`` built from a clean checkout of commit ``7b074e5`` (``repairs 2`` in ``runs/``), unless
-another run is named. Every timing figure rests on the SRAMs' typical-only views and is an estimate. The
-RTL has since changed in the top's credit unit (``repairs 3``), and its engine has not yet signed off, so
-these notes and their views describe the engine of ``repairs 2``, on the RTL of commit ``7b074e5``.
+``make signoff`` built from a clean checkout of commit ``9bdaf7a`` (``repairs 4`` in ``runs/``), on the
+RTL of ``d1757cb``, unless another run is named. Every timing figure rests on the SRAMs' typical-only
+views and is an estimate.
 
-The engine at 850 MHz is that of ``repairs 2``. Its outline is 210.688 x 296.190 um, 0.54 um narrower and
-0.81 um taller than release 1.0's, and its pins follow its own placement. Its LEF has not been compared
-with 1.0's, so the controller's floorplan and routes to the engine must be taken from the new views.
+That engine is not signed off: its slice gives SIGNOFF PASS, and its top fails hold at FF by 2.32 ps on
+one register-to-register path inside the egress (``u_egress1/e2_data[44]`` to ``u_egress1/e3_data[60]``),
+in both modes. ``make handoff`` was not run on it, so ``build/handoff`` holds no views of it. The last
+signed-off engine is that of ``repairs 2`` (commit ``7b074e5``), whose RTL has the credit fault that
+``repairs 3`` mends.
+
+The engine's outline is 210.688 x 296.190 um, 0.54 um narrower and 0.81 um taller than release 1.0's, and
+its pins follow its own placement. Its LEF has not been compared with 1.0's or with that of ``repairs 2``,
+so the controller's floorplan and routes to the engine must be taken from the new views.
 
 Grades
 ------
@@ -20,7 +25,7 @@ The engine comes in two grades built from the same scripts: 850 MHz (``core_clk`
 950 MHz grade (1.052 ns), which ``make GRADE=950`` builds. The grade was last built at commit ``dcddbcc``,
 on the RTL and netlists of release 1.0, and kept 1.0's outline to the site, its pins, layers and bump
 array; it has not been built on the current RTL. The figures in the rest of these notes are those of the
-850 MHz engine of ``repairs 2`` unless a line names the grade. What differs between the grades' views:
+850 MHz engine of ``repairs 4`` unless a line names the grade. What differs between the grades' views:
 
 ==========================  =====================================  =====================================
 view or figure              850 MHz                                950 MHz grade
@@ -89,7 +94,7 @@ redistribution must be counted against a budget of its own, outside this one.
 ==========  ============================================  ============================================
 net         supply current at TT                          source
 ==========  ============================================  ============================================
-``VDD``     272 mA (190.6 mW at 0.7 V)                    power of the workload run, with SRAM estimates
+``VDD``     272 mA (190.3 mW at 0.7 V)                    power of the workload run, with SRAM estimates
 ``VSS``     equal to ``VDD``                              
 ==========  ============================================  ============================================
 
@@ -110,13 +115,13 @@ ports. Insertion delay from the pin to the registers, as flat timing measured it
 ================  =================  =================  ==================================
 corner            insertion, min     insertion, max     mean
 ================  =================  =================  ==================================
-SS                434.9 ps           538.7 ps           489.9 ps
-FF                271.2 ps           349.6 ps           306.9 ps
+SS                415.3 ps           520.4 ps           476.6 ps
+FF                252.2 ps           333.9 ps           295.7 ps
 ================  =================  =================  ==================================
 
 The ingress registers sit on the ingress tap and the egress registers on the egress tap. Sign-off's mean
-arrival at the top's port registers, which the port budgets count from, was 427.0 ps at SS, 325.0 ps at TT
-and 268.0 ps at FF, with every port register within 26.4 ps of it at SS.
+arrival at the top's port registers, which the port budgets count from, was 419.5 ps at SS, 318.9 ps at TT
+and 262.6 ps at FF, with every port register within 25.5 ps of it at SS.
 
 Port budgets
 ------------
@@ -147,8 +152,8 @@ and no removal check: its SDC bounds it to the synchroniser within 55% of the pe
 Scan
 ----
 
-The engine has 38 chains: 6 at the top (``scan_in[5:0]``, ``scan_out[5:0]``) of 944 or 945 flops, and 8 in
-each slice (``scan_in[37:6]``) of 575 or 576 flops. The netlist has 24,075 scan flops, all on chains, and the
+The engine has 38 chains: 6 at the top (``scan_in[5:0]``, ``scan_out[5:0]``) of 940 or 941 flops, and 8 in
+each slice (``scan_in[37:6]``) of 575 or 576 flops. The netlist has 24,051 scan flops, all on chains, and the
 scan shift simulation flushed every chain. ``scan_en`` selects shift and opens every
 clock gate through its test enable, and ``scan_mode`` takes the reset from the pin. In capture each gate
 follows its functional enable. Shift runs at 100 MHz. Lockup latches (``DLLx1``) sit where a chain
@@ -179,8 +184,7 @@ a level hold the same extraction under three names.
 Open items
 ----------
 
-Both levels give SIGNOFF PASS with the release bars on the layouts of ``repairs 2``. ``signoff/pending`` is
-empty. ``make handoff`` on that build wrote its 22 views with a ``MANIFEST`` that names commit ``9471cf3``
-with a clean tree and reads PASS for both levels. The SRAM
-timing and power in every view rest on the SRAMs' typical-only views and are estimates. A mirrored
-placement of the engine has not been checked against the controller's floorplan.
+The top of ``repairs 4`` fails hold at FF by 2.32 ps on one endpoint, listed in ``signoff/pending``; its
+slice gives SIGNOFF PASS. ``make handoff`` was not run on that build. The SRAM timing and power in every
+view rest on the SRAMs' typical-only views and are estimates. A mirrored placement of the engine has not
+been checked against the controller's floorplan.

@@ -468,9 +468,9 @@ top            5:0                        (none)
 =============  =========================  ==============================
 
 The flow cuts the ordered flops of a level into chains of equal length, to within one flop. In the scan
-shift simulation of repairs 2 a slice has 4,602 scan flops, 575 or 576 a chain, and the top with its
-slices 24,075. The top's own six chains therefore hold 24,075 - 4 x 4,602 = 5,667 flops, 944 or 945 a
-chain, and the longest chain sets the load at 945 shifts, about 9.5 us at 100 MHz.
+shift simulation of repairs 4 a slice has 4,602 scan flops, 575 or 576 a chain, and the top with its
+slices 24,051. The top's own six chains therefore hold 24,051 - 4 x 4,602 = 5,643 flops, 940 or 941 a
+chain, and the longest chain sets the load at 941 shifts, about 9.4 us at 100 MHz.
 
 Floorplan
 ---------
@@ -1063,7 +1063,8 @@ Known risks
 
 Each risk of the requirements is listed with the figure that closes it and the run that measured it. The
 timing figures come from flat timing across both levels with the SRAMs' typical-only views (est.), on the
-layouts that one ``make signoff`` built from a clean checkout of commit ``7b074e5`` (``repairs 2``). The tap-pair figures come from
+layouts that one ``make signoff`` built from a clean checkout of commit ``9bdaf7a`` (``repairs 4``), whose top
+fails hold at FF by 2.32 ps on one path inside the egress tap and is not signed off. The tap-pair figures come from
 the tap-pair table of ``scripts/flat_timing.tcl``, which was run for ``func`` at SS and FF; the shift runs
 report slack, skew and spread but no tap pairs.
 
@@ -1075,22 +1076,23 @@ select loop with SLVT capped at 25%        closed at ``WINDOW_DEPTH`` 6 with no 
                                            the slice's sign-off, which times its ports by their budgets,
                                            reads 0.9 ps on the vertical link's enable. Depths above 6 are not
                                            built.
-setup against hold on cross-tap paths      closed. The worst cross-tap hold at FF is 9.5 ps top tap to top
-                                           tap, 18.1 ps slice to top, 52.9 ps top to slice and 72.4 ps on the
-                                           epoch links, and the worst cross-tap setup at SS is 25.8 ps (top
-                                           tap to top tap). OCV on the unshared tree is at most 121.1 ps at SS
-                                           and 78.9 ps at FF, late minus early over both sides. The reset pin
-                                           has no removal check; recovery to the synchroniser's flops keeps
-                                           591 ps at SS under its 55% bound in the top's sign-off.
-root-level gates on the unshared paths     gating checks met. The region gate enables keep 149.8 ps of setup
-                                           at SS and 123.7 ps of hold at FF, the slice root gates 361.7 ps
+setup against hold on cross-tap paths      closed on the cross-tap paths. The worst cross-tap hold at FF is
+                                           1.4 ps top tap to top tap, 14.9 ps slice to top, 57.5 ps top to
+                                           slice and 79.1 ps on the epoch links, and the worst cross-tap setup
+                                           at SS is 61.4 ps (top tap to top tap). OCV on the unshared tree is
+                                           at most 116.9 ps at SS and 76.4 ps at FF, late minus early over
+                                           both sides. Inside the egress tap one path misses hold at FF by
+                                           2.32 ps (open, ``signoff/pending``). The reset pin has no removal
+                                           check; recovery to the synchroniser's flops keeps 535 ps at SS
+                                           under its 55% bound in the top's sign-off.
+root-level gates on the unshared paths     gating checks met. The region gate enables keep 174.7 ps of setup
+                                           at SS and 119.7 ps of hold at FF, the slice root gates 361.7 ps
                                            and 102.5 ps, with the always-on groups gated for the idle target.
 steering to all four slices                closed on timing. On the top-to-slice pairs from the steering tap
-                                           the worst setup slack at SS to slices 0, 1, 2 and 3 is 534.2,
-                                           416.1, 557.7 and 526.5 ps. The testbench's latency run measured
+                                           the worst setup slack at SS to slices 0, 1, 2 and 3 is 500.7,
+                                           461.6, 521.1 and 524.1 ps. The testbench's latency run measured
                                            12 cycles against the bound of 14.
 =========================================  ===================================================================
 
-The hold buffers on the cross-tap paths sit on the slice side. On their worst hold paths the top-to-slice
-pairs carry 1,548 slice hold buffers and 4 top ones, the epoch links 308, all in the slices, and the
-slice-to-top pairs none (func at FF, ``repairs 2``).
+On their worst hold paths at FF the top-to-slice pairs carry 1,548 slice hold buffers and no top one, the
+epoch links 308, all in the slices, and the slice-to-top pairs 96, all in the top (func, ``repairs 4``).

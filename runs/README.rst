@@ -60,4 +60,7 @@ repairs 3, scripts      flat timing  +10.5  --       +6.7   --        --      --
 repairs 3, top trial    sign-off     +46.9  0        +1.3   0         0       5,144     `repairs 3 <repairs-3.rst>`__
 repairs 4, top trial    sign-off     --     --       -2.3   0         0       --        `repairs 4 <repairs-4.rst>`_
 repairs 4, trial flat   flat timing  +10.5  --       -2.3   --        --      --        `repairs 4 <repairs-4.rst>`__
+repairs 4, slice        sign-off     +0.9   0        +7.5   0         0       4,704     `repairs 4 <repairs-4.rst>`__
+repairs 4, top (fails)  sign-off     +61.4  0        -2.3   0         0       5,134     `repairs 4 <repairs-4.rst>`__
+repairs 4, scripts      flat timing  +10.5  --       -2.3   --        --      --        `repairs 4 <repairs-4.rst>`__
 ======================  ===========  =====  =======  =====  ========  ======  ========  =======================================================================

@@ -77,10 +77,94 @@ An earlier one from ``18db873`` was stopped in the slice's routing once the tria
 failed, and its build folder deleted.
 
 The slice ran the same steps as in ``repairs 2`` and ``repairs 3``: its three timing rounds after routing
-read -20.45, -7.21 and -8.18 ps of setup on extracted wires. Its views were written at 02:09. The top's
-clock step moved the same eight buffers as the trials and set the same pad, and its detailed routing read
-the same violation counts as the second trial's at every iteration so far (13,127, 1,704, 1,202, 45, 8, 2,
-2), with the same first timing round (setup +59.92 ps, hold -5.02 ps, 701 nets routed again), although the
-trial ran at 7 threads and this build at 12.
+read -20.45, -7.21 and -8.18 ps of setup on extracted wires, and its views were written at 02:09. The
+top's clock step moved the same eight buffers as the trials and set the same pad, and from there the top
+repeated the second trial step for step although the trial ran at 7 threads and this build at 12: the
+same violation counts at every iteration of detailed routing (13,127, 1,704, 1,202, 45, 8, 2, 2, 0), the
+same timing rounds (setup +59.92 and +61.36 ps, hold -5.02 and +3.39 ps, 701 nets routed again) and the
+same leaf balance (taps at 144.6 to 150.5 ps, 5.9 ps apart, no swap). The top's GDS was written at 03:49,
+the record runs ended at 04:26, and ``make metrics`` then passed utilization, hold-buffer and SLVT shares,
+the scan shift of every chain (38 chains, 24,051 flops, 0 bits wrong), the four-state run, the idle ratio
+(4.44%, 2.72 of 61.21 mW, est.) and the IR maps. Its last step, flat timing, was still running at 05:08
+when this record was written, so flat timing was also run by hand beside it, the same script on the same
+sign-off outputs (``scripts/flat_timing.tcl`` in each mode at SS and FF, reports in
+``build/metrics_hand``): it met every target but hold at FF, -2.32 ps in both modes on the path of the
+top's miss. Make was bound to end with an error, because the top did not sign off.
 
-The build had not ended when this record was written.
+The record runs::
+
+    slice, --record, -j 12    SIGNOFF PASS toe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    top, --record, -j 12      SIGNOFF FAIL toe_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's ``slack`` check failed hold at FF in both modes on one endpoint::
+
+    fail hold/func/FF: -0.00232 ns (at least 0), u_egress1/e2_data[44]$_DFFE_PP_/QN to u_egress1/e3_data[60]$_DFFE_PP_/D; 1 of 12025 endpoints miss, by 0.00232 ns in all
+    fail hold/shift/FF: -0.00232 ns (at least 0), u_egress1/e2_data[44]$_DFFE_PP_/QN to u_egress1/e3_data[60]$_DFFE_PP_/D; 1 of 12021 endpoints miss, by 0.00232 ns in all
+
+It is the path of the second trial, at the same slack. The timing round after routing stops when setup
+and hold are both at least zero on the flow's own extraction, and its last round read +3.39 ps of hold,
+which the sign-off's extraction at FF reads as -2.32 ps. Nothing after that round repairs hold, so a
+path with less than about 6 ps on the flow's extraction can reach sign-off short. The next paths at FF
+are +1.4 ps (``u_merge/out_data[48]`` to ``u_egress1/e2_data[0]``) and +2.0 ps in flat timing.
+
+Every other check of both levels passed. The top's ``clocks`` check read its worst register clock slew
+at TT as 25.2 ps against 60 ps (``u_egress0/bypass_data[22]``; ``repairs 3``: 81.1 ps), and the port
+registers' arrival within 25.5 ps of their mean (419.5 ps at SS, 318.9 ps at TT, 262.6 ps at FF). Reset
+recovery to the synchroniser keeps 534.5 ps at SS. Mutants: the top's benches catch 29 of 30 and 19 of 20
+(survivors 17 and 105), the slice's the known ones (survivor 5). ``record`` wrote the figures to
+``runs/signoff.csv`` in the build's clone; since the top did not sign off they were not committed, and the
+file keeps the rows of ``repairs 2``. No release run and no ``make handoff`` followed.
+
+Figures
+-------
+
+Sign-off figures are from the record runs, the rest from ``make metrics`` on them, flat timing from the run by
+hand above.
+
+===================================  ========================  ========================
+figure                               repairs 2                 repairs 4
+===================================  ========================  ========================
+slice cells at synthesis             32,335                    32,335
+top cells at synthesis               36,018                    35,946
+engine die                           210.688 x 296.190 um      210.688 x 296.190 um
+starting utilization, slice / top    53.970% / 54.829%         53.970% / 54.815%
+slice setup at SS, hold at FF        +0.9 ps, +7.5 ps          +0.9 ps, +7.5 ps
+top setup at SS, hold at FF          +25.8 ps, +8.5 ps         +61.4 ps, -2.3 ps
+reset recovery at SS                 +591 ps                   +535 ps
+power at TT, slice / top             37.47 / 190.59 mW         37.47 / 190.33 mW
+static IR drop, slice / top          0.48% / 1.98%             0.48% / 1.98%
+hold buffers, slice / top            2.49% / 1.79%             2.49% / 2.10%
+worst register clock slew at TT      --                        25.2 ps
+flat setup at SS, hold at FF         +10.5 ps, +7.5 ps         +10.5 ps, -2.3 ps
+tap spread at SS / FF                6.8 / 6.2 ps              5.6 / 4.7 ps
+insertion delay at SS                538.7 ps                  520.4 ps
+flop skew at SS / FF                 91.7 / 69.9 ps            93.0 / 73.1 ps
+scan flops, top's six chains         5,667 (944 or 945)        5,643 (940 or 941)
+idle ratio (est.)                    4.47%                     4.44% (2.72 of 61.21 mW)
+===================================  ========================  ========================
+
+Pictures: ``toe_top_route.png`` and ``toe_top_clocks.png``, scaled down from the flow's final report images
+of this build. The slice's picture is unchanged.
+
+What failed or went unchecked
+-----------------------------
+
+- The top fails hold at FF by 2.32 ps on one endpoint in both modes, so the engine of the current RTL is
+  not signed off, ``runs/signoff.csv`` was not recorded again, and no release run or hand-off followed.
+  ``signoff/pending`` lists the miss. The cause is the timing round's stop at zero on the flow's
+  extraction, shown above; a round that stops only at a hold margin was not built or tried here.
+- A test of one more hold round on the trial's routed database, run by hand in a session of its own
+  outside the flow, was stopped: its detailed route reported over a million violations, unlike the flow's
+  own rounds, which route in the session that routed the design. It gives no figure.
+- Why the first form of the root's guides failed at the second detailed route (``DRT-0218``) was not
+  found.
+- The root's corridor rests on the supply's M6 pads leaving free tracks in its five rows; a change of the
+  band's height or of the M8 strap pitch moves them.
+- The slice's setup margin is still 0.86 ps at SS, on the vertical link's enable.
+- The engine's LEF was not compared with that of ``repairs 2`` or release 1.0. The 950 MHz grade was not
+  built on this RTL.
+- Local CI ran on commit ``ef5c584`` (the pending rows), whose flow and checks this record's commit leaves
+  as they are: ``bash .ci/run`` from a clean worktree with an empty HOME ran 15 min 57 s and printed no
+  make error, but its exit status was not captured.
+- ``make metrics``'s own flat-timing step had not ended when this record was written; its figures are not
+  compared here with the run by hand.
